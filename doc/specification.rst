@@ -1,0 +1,981 @@
+=========================
+Lapua-TMU specification
+=========================
+
+Lapua-TMU is the bump-environment-map texture unit of one shader cluster. It is hardened once as an
+ASAP7 macro (``tmu``) and placed forty times on the GPU. For every pixel it reads a 2x2 footprint of a
+bump map (du, dv, L), turns the filtered du and dv into an offset through a 2x2 matrix, adds the offset
+to the pixel's environment-map coordinates, reads a 2x2 footprint of the environment map (RGBA8) and
+scales the filtered RGB by the filtered luminance. The core clock ``clk`` runs at 1.125 GHz (889 ps) at
+SS, 0.63 V, 100 C. Texture state is loaded through a register port on its own 250 MHz clock
+``clk_csr``.
+
+What is seen at the ports and registers is specified in the Lapua-TMU interface, and what chip
+integration needs in the Lapua-TMU integration notes. Results must match the Python
+reference model (``model/tmu_model.py``) bit for bit. The model follows the formulas in `Arithmetic`_
+and nothing else.
+
+
+Data flow
+=========
+
+Pixels arrive one a beat on the west edge, four beats a quad, and results leave on the east edge in
+arrival order. Misses of both caches go north to the L2 port. A pixel passes the first eight units
+below in order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - unit
+     - work
+   * - ``tmu_pix_in``
+     - input register, beat counter, quad-ID check, admission of a new quad while fewer than 32 are
+       in flight and no state write waits
+   * - ``tmu_addr1``
+     - bump texel coordinates, fractions and footprint
+   * - ``tmu_fetch1``
+     - first cache: tags, reference counts, allocation, parking and replay, bank read
+   * - ``tmu_bump``
+     - bump filter, matrix transform, luminance
+   * - ``tmu_addr2``
+     - environment texel coordinates, fractions and footprint
+   * - ``tmu_fetch2``
+     - second cache: tags, allocate loop, wait queue, bank read
+   * - ``tmu_env``
+     - environment filter, luminance apply
+   * - ``tmu_rob``
+     - quad reorder buffer and output register
+   * - ``tmu_l2``
+     - round-robin arbiter of both caches' misses, return routing, fill writes
+   * - ``tmu_csr``
+     - register file in the core domain and the crossing from ``clk_csr``
+
+Every unit-to-unit link is valid/ready. The sender drives valid and data from flops and the receiver
+drives ready from a flop, so no combinational path crosses a unit boundary. Because ready is registered,
+a receiver keeps a one-entry skid register at each input and takes one more beat after it drops ready.
+Every pixel token carries its quad ID, pixel index and coverage bit.
+
+Pixels can leave ``tmu_fetch1`` out of arrival order, because parked pixels replay later, and
+``tmu_rob`` puts the results back into quad order.
+
+
+Pipeline
+--------
+
+The hit path below counts cycles from the edge at which ``pix_in`` accepts the beat (cycle 0). A unit
+loads its output register at the end of its last cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - cycle
+     - unit
+     - work
+   * - 0
+     - ``tmu_pix_in``
+     - input register
+   * - 1-2
+     - ``tmu_addr1``
+     - bump texel coordinates
+   * - 3
+     - ``tmu_fetch1``
+     - first-cache tag compare
+   * - 4
+     - ``tmu_fetch1``
+     - hit vector patch, counts, hit or park decision, bank address registered
+   * - 5
+     - ``tmu_fetch1``
+     - bank read and bank-to-lane crossbar
+   * - 6-7
+     - ``tmu_bump``
+     - bump filter
+   * - 8-9
+     - ``tmu_bump``
+     - transform and luminance, environment coordinates updated
+   * - 10-11
+     - ``tmu_addr2``
+     - environment texel coordinates, hit vectors against the second-cache tag flops
+   * - 12
+     - ``tmu_fetch2``
+     - allocate loop (bound 13)
+   * - 13
+     - ``tmu_fetch2``
+     - wait-queue bypass, bank address
+   * - 14
+     - ``tmu_fetch2``
+     - bank read and crossbar
+   * - 15-16
+     - ``tmu_env``
+     - environment filter
+   * - 17-18
+     - ``tmu_env``
+     - luminance apply, rounding, saturation
+   * - 19
+     - ``tmu_rob``
+     - reorder-buffer write
+   * - 20-21
+     - ``tmu_rob``
+     - reorder-buffer read, output register
+   * - 22
+     - port
+     - result on ``pix_out`` (bound 24)
+
+The requirements bound a hit at 13 cycles to the second cache's allocate stage and 24 to the output. A
+unit may finish in fewer cycles than its slot but never in more.
+
+``TEXELS_PER_CLOCK`` (T) is the number of texels each filter processes a clock. A filter takes
+ceil(4/T) clocks for a pixel and accepts a pixel every ceil(4/T) cycles. At 4 the block takes one pixel
+a clock. At 2 or 3 each filter takes one more cycle, which moves the allocate loop to cycle 13 and the
+output to 24, both on their bounds, and halves the throughput. The bypass that recovers those two
+cycles (the next pixel in quad order goes from luminance apply straight to the output register while it
+is still written to the reorder buffer) is only needed if 2 ships.
+
+
+Arithmetic
+==========
+
+All values are two's-complement fixed point. Sa.b has a sign bit, a integer bits and b fraction bits,
+and its value is code / 2^b. S3.20 is 24 bits, S5.20 is 26 bits and S3.12 is 16 bits. In the formulas
+below ``>>`` is an arithmetic shift (floor division by a power of two) and every other operation is exact
+integer arithmetic.
+
+Texel coordinates
+-----------------
+
+Both fetches map a coordinate ``c`` with 20 fraction bits (S3.20 for the bump map, S5.20 for the
+environment map) onto an axis of 2^l texels:
+
+.. code-block:: text
+
+   u = c * 2^l - 2^19       position in units of 2^-20 texel, half a texel to the left
+   i = u >> 20              integer texel
+   f = (u >> 12) & 255      weight of the second texel, 8 bits
+
+With repeat, ``x0 = i mod 2^l`` and ``x1 = (i + 1) mod 2^l``. With clamp,
+``x0 = clamp(i, 0, 2^l - 1)`` and ``x1 = clamp(i + 1, 0, 2^l - 1)``, and when ``x0 == x1`` the weight
+``f`` is forced to 0. The t axis gives y0, y1 and g in the same way. The footprint is T00 = (x0, y0),
+T10 = (x1, y0), T01 = (x0, y1) and T11 = (x1, y1), and the weights are:
+
+.. code-block:: text
+
+   w00 = (256 - f) * (256 - g)     w10 = f * (256 - g)
+   w01 = (256 - f) * g             w11 = f * g                  (sum 65536)
+
+For example, s = 0 on a 4-texel axis gives u = -2^19, so i = -1 and f = 128. Repeat reads texels 3 and
+0 at half weight each. Clamp reads texel 0 twice with f = 0.
+
+Bump filter and transform
+-------------------------
+
+A bump texel holds du in bits 7:0 and dv in bits 15:8 (signed codes, value code/128) and L in bits
+23:16. The L code c is expanded to ``c + (c >> 7)`` (0 to 256), so 255 becomes exactly 1.0.
+
+.. code-block:: text
+
+   F_du = sum(w * du)     F_dv = sum(w * dv)     F_L = sum(w * L_expanded)
+   X_s  = m00 * F_du + m01 * F_dv
+   X_t  = m10 * F_du + m11 * F_dv
+   off_s = RNE(X_s / 2^15)          off_t = RNE(X_t / 2^15)
+   env_s' = env_s + off_s           env_t' = env_t + off_t
+
+The matrix entries are S3.12 codes. RNE rounds to nearest with ties to even, and the offsets come out in
+units of 2^-20. The shifted coordinates are carried as S5.20 into the second address stage. Their
+magnitude stays below 24 (8 from the coordinate plus at most 16 from the offset), so 26 bits always hold
+them and no wrap or saturation is applied. For example, entries of 4.5 with du = dv = 127 give an offset
+of 8.93 and, from env s = 0.5, s' = 9.43. With repeat the environment map is sampled at 0.43 of its
+width, with clamp at its last column.
+
+Luminance is computed in units of 2^-12 from the S3.12 scale and offset:
+
+.. code-block:: text
+
+   Y   = F_L * scale + offset * 2^24
+   lum = clamp((Y + 2^23) >> 24, 0, 4096)          round half up, clamp to [0, 1.0]
+
+Environment filter and luminance apply
+--------------------------------------
+
+An environment texel holds R, G, B and A in bits 7:0, 15:8, 23:16 and 31:24.
+
+.. code-block:: text
+
+   F_c   = sum(w * c)                               for c in R, G, B, A
+   out_c = min(255, (F_c * lum + 2^27) >> 28)       for R, G, B
+   out_a = (F_a + 2^15) >> 16
+
+Since lum never exceeds 1.0 the RGB result cannot pass 255, and the saturation is kept only as a
+safeguard. An uncovered pixel returns 0, makes no fetch and never parks, but keeps its place in its quad.
+
+
+First cache
+===========
+
+Both caches store a 4x4-texel block as a line spread over four banks. Texel (x, y) goes to bank
+``{y[0], x[0]}`` at word ``slot * 4 + {y[1], x[1]}``, so every 2x2 footprint reads exactly one word from
+each bank, wrap included. Block (bx, by) = (x >> 2, y >> 2) has the parity class ``{by[0], bx[0]}``.
+The up to four blocks of one footprint all lie in different classes, so each class sees at most one
+lookup a pixel, and the tags are split by class.
+
+The first cache holds 16 lines, four per class, with slot ``{class, line}``, tag ``{by[8:1], bx[8:1]}``, in
+four ``fakeram7_64x28`` banks (du, dv, L in 24 of the 28 bits). Tags, filled bits and counts are flops.
+Each line has an 8-bit reference count. A pixel takes a reference on a line at the allocate stage
+(cycle 4) and gives it back when its bank read is issued, and a line is never chosen as a victim while
+its count is nonzero. Among lines whose count is zero the victim choice is free.
+
+A pixel references only the blocks its footprint uses. When clamp gives ``x0 == x1`` the
+footprint stays in one block column, and T10 and T11 can read any word because their weight is zero.
+
+Allocation
+----------
+
+Tags are compared in cycle 3 and the allocate stage decides in cycle 4. Each class that the footprint
+uses takes its hit line or allocates a free line as victim, and then sets its commit bit. An allocation
+writes the tag, clears the filled bit and queues a request for ``tmu_l2``. The request queue has an
+entry for each of the 16 lines, so an allocation always finds room for its request. The pixel moves on
+when all four commit bits are set. The hit-vector patch, the commit bits and the count update follow
+`Cache protocol`_, which keeps two lines of one class from ever holding the same block and keeps a held
+pixel from counting the same line twice.
+
+Parking and replay
+------------------
+
+A pixel that misses, or hits a line whose fill has not finished, is parked. Its environment coordinates
+and bump fractions are written to the coordinate buffer (``fakeregfile_128x64``) at ``{quad, pixel}``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15
+
+   * - coordinate-buffer field
+     - bits
+   * - env_s (S3.20)
+     - 24
+   * - env_t (S3.20)
+     - 24
+   * - frac_s
+     - 8
+   * - frac_t
+     - 8
+
+The rest of what the replay needs is a 16-bit record in flops (128 x 16) beside it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15
+
+   * - parked-record field
+     - bits
+   * - line slot in each of the four classes
+     - 4 x 2
+   * - in-block offset of (x0, y0)
+     - 4
+   * - class of the first block (x0 >> 2, y0 >> 2)
+     - 2
+   * - footprint enters a second block column
+     - 1
+   * - footprint enters a second block row
+     - 1
+
+The two bits are set when x1 (y1) lies in a different block from x0 (y0). They cannot be inferred from
+the offset, because a clamped footprint at x0 = x1 = 2^l - 1, or a repeat on a 4-texel axis with x0 = 3 and
+x1 = 0, has an offset of 3 and still stays in one block. At replay the second texel's in-block x is
+``(x0 + 1) & 3``, in the next block column when the bit is set and in the first block otherwise. The
+same holds for y.
+
+Parked pixels replay oldest first, each once all of its lines are filled. A replay takes the bank read
+ahead of a new pixel. A parked pixel's lines stay resident until its replay reads them, because its
+references keep their counts above zero.
+
+
+Second cache
+============
+
+The second cache holds 64 lines in four ``fakeram7_256x32`` banks (RGBA8). Each class has four sets of
+four ways, set ``{by[1], bx[1]}``, slot ``{class, set, way}``, tag ``{by[8:2], bx[8:2]}``, a 4-bit
+reference count per way and pseudo-LRU bits per set.
+
+Allocate loop
+-------------
+
+This loop sets the clock. For one set of one class it does in cycle 12:
+
+#. choose the hit way from the patched hit vector, otherwise the victim among the free ways
+#. add the take to that way's count and subtract the release of the pixel whose bank read is issued
+   this cycle, which can be the same way
+#. update the pseudo-LRU bits and write everything back
+
+The next pixel in the same set reads the updated flops one cycle later. Each class has a two-entry
+queue for its miss requests. A class that misses waits while its set has no free way or its request
+queue is full, and the pixel is held until every class has committed. The hit vectors, the patch and
+the commit bits work as in the first cache and are given in `Cache protocol`_.
+
+Wait queue
+----------
+
+A second-cache miss does not park. The pixel enters an eight-entry wait queue, which is served in order
+from its head, and the head reads the banks once all of its lines are filled. A pixel that finds the
+queue empty and every line it uses filled bypasses the queue in cycle 13, and every other pixel joins
+the queue tail. One bank read is issued a cycle, the head's when its lines are all filled and
+otherwise the bypass pixel's. A pixel releases its references in the cycle that issues its bank
+address.
+
+
+Fills and the L2 port
+=====================
+
+``tmu_l2`` takes requests from both caches, alternating between them when both wait, and keeps at most
+16 requests outstanding. Each cache hands its request to a one-entry register in ``tmu_l2``, whose
+ready is low in the cycle after every request taken, so a cache gets at most one miss request through
+every second cycle. A 16-entry FIFO of ``{cache, slot}`` tells where each return goes, since the L2
+returns in request order. The return register sits on the ungated clock branch.
+
+A return beat is broadcast to both caches and held two cycles. In phase p of beat b, bank
+``{py, px}`` is written at word ``slot * 4 + 2 * b + p`` with the line's texel (x = 2p + px,
+y = 2b + py), taken from bits ``32 * (4 * py + 2 * p + px)`` of the beat. The next beat can land at
+the edge that ends phase 1, so ``l2_rsp_ready`` is low only during phase 0. The block therefore takes
+at most one beat every two cycles, and a line takes at least four. The line's filled bit is set after
+the last write, which wakes parked pixels and the wait-queue head. Fills always win the banks over
+reads, which is what keeps parked replays, the wait queue and in-order returns free of deadlock.
+
+
+Cache protocol
+==============
+
+Both caches count the pixels that reference a line, hold a pixel in the allocate stage until every
+class it uses has committed, and read a line only after its fill. The rules in this section were fixed
+with the protocol models (`Protocol models`_), and each one closes a case in which a line is counted
+twice, held by two ways or read with the wrong block. They apply alike to the first cache's allocate
+stage (cycle 4) and the second cache's (cycle 12). A "way" below is a line of a class in the first
+cache.
+
+Hit vectors
+-----------
+
+The tag stage (cycle 3 or 11) computes each class's hit vector from the tag and valid flops as they
+stand at the start of the cycle, that is, before the allocation that the allocate stage makes in the
+same cycle. The vector is loaded into the allocate stage's hit-vector register.
+
+Each class keeps a one-cycle last-allocation register with the way and tag it allocated. It is valid
+only in the cycle after a miss allocation in that class, and a hit does not set it. In every cycle that
+a pixel spends in the allocate stage, each class patches its vector against this register. The bit of
+the last-allocated way is set when that way's new tag equals the pixel's tag and cleared otherwise. The
+patched vector is used for the decision and is written back into the hit-vector register, in every
+cycle the pixel is held and whether or not the class commits. Nothing else changes a tag, because fills
+set only filled bits and invalidation happens with no pixel in flight.
+
+Both halves are needed. Without the patch, two pixels that miss on one block in consecutive cycles take
+two ways for it. With the patch but no write-back, a pixel whose hit way was replaced in its first
+cycle in the stage, and which is then held, falls back to its stale vector a cycle later and reads the
+new block as its own.
+
+Commit bits and holds
+---------------------
+
+Each class has a commit bit. A class that has taken its hit or its victim does nothing more while the
+pixel is held, so it makes no count change, pseudo-LRU update, allocation or request. A class that the
+footprint does not use starts committed, and the pixel leaves the stage in the cycle in which all four
+bits are set.
+
+A pixel is held for one of two reasons. Either a class that misses finds no free way in its set, or
+that class's miss request cannot be taken in the cycle. In the second cache the second reason is a
+full request queue of the class. The first cache has room for a request from every line, so only the
+first reason holds its pixels. Without commit bits a pixel held for either reason counts the ways
+that its other classes already took again in every held cycle, until a count wraps.
+
+Counts and victims
+------------------
+
+A pixel releases its references in the cycle that issues its bank address, never earlier. Only one bank
+read is issued a cycle (a replay or a new pixel in the first cache, the wait-queue head or the bypass
+pixel in the second), so each class sees at most one release a cycle.
+
+The release is applied before the zero test. A way is free when its count is zero, or when its count is
+one and this cycle's release names it. Each count is updated once a cycle to count + take - release,
+where take and release are 0 or 1 and can name the same way (a hit on the released way, or that way
+taken as the victim).
+
+In the second cache the pseudo-LRU bits choose the victim among the free ways, so it is the
+pseudo-LRU way when that way is free and another free way otherwise. The first cache may take any free
+line. A way that waits for its fill is never free, because the pixel that caused its request holds a
+reference until its own bank read.
+
+A way released and taken again in cycle t has its old block read from the banks in cycle t + 1. The new
+block's request must first pass the cache's request queue, the L2 port and the return register, so its
+fill is always written later than that read.
+
+Second-cache references are held only by the wait queue and by the allocate and bypass stages, since a
+pixel in its bank-read cycle has already released. A count therefore never exceeds the queue depth plus
+two, 10 of the 15 that its 4 bits can hold.
+
+Fills, reads and invalidation
+-----------------------------
+
+A fill write takes the banks in its cycle. No read is issued then, and the pixel that would have read
+stays where it is, so the wait-queue head stays the head. The filled bit is set by the last write of
+the line and is seen from the next cycle. A pixel in the allocate stage that hits a line still being
+filled therefore parks in the first cache or joins the wait queue in the second. Every fill must find
+its line valid, not filled and holding the requested tag.
+
+Invalidation (a write to a texture's base or format) happens only with no quad in flight. Every L2
+request has a pixel that holds a reference to its line until that pixel's bank read, so at that point
+every count is zero and no fill is outstanding.
+
+The replay order of parked pixels is free. The model lets any parked pixel whose lines are all filled
+replay, and oldest first, which the first cache uses, is one such order.
+
+Protocol models
+---------------
+
+Two Murphi models in ``protocol/`` check these rules with rumur. ``messages.m`` follows single messages
+through both caches, the shared L2 port with its in-order returns, and the reorder buffer, and any
+message that a state does not expect is an error. ``allocate.m`` steps the second cache's tag, allocate
+and bypass stages one clock at a time, with the tags, filled bits, counts, pseudo-LRU bits,
+last-allocation registers, commit bits, one release and one fill a clock. Victim choice among free
+ways and replay order are left free, so pseudo-LRU and oldest first are special cases. Both models
+check the same properties:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - property
+     - checked in every state or step
+   * - ownership
+     - each count equals the number of pixels that hold the line, a held line keeps its block, no two
+       ways of a class hold one block, and no victim waits for its fill
+   * - data
+     - a pixel reads a filled line that holds its own block
+   * - order
+     - a fill arrives only at a line that waits for that block, every unfilled line has exactly one
+       request outstanding, and the pixels in flight form the reorder-buffer window
+   * - progress
+     - every pixel can always leave, and in ``messages.m`` no state is without a next step
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - model
+     - size
+   * - ``messages.m``, lines
+     - 3 pixels, one class of 2 lines and 3 blocks in each cache, 2 L2 requests, wait queue of 2
+   * - ``messages.m``, classes
+     - as above, but first-cache footprints over 2 classes of 1 line and 2 blocks
+   * - ``allocate.m``
+     - 2 classes of one set of 2 ways, 3 blocks in class 0 and 1 in class 1, wait queue of 1, 2 L2
+       requests, counts bounded at the queue depth plus two
+
+The models contain no coordinates, bank words, fill beats, parked records, coordinate buffer, L2 round
+robin or back-pressure on ``pix_out``. ``allocate.m`` has one set a class and leaves out the first
+cache, whose allocate stage follows the same rules. Its fills may come after any number of clocks, but
+the model cannot land a released way's new fill before the old block is read, which is the case
+argued above. A
+message model with two classes of two lines in both caches passed 16.8 million states without error
+but did not finish in five minutes, so it is run in the two smaller shapes.
+
+``make model`` builds each model with ``-O2 -mcx16``, runs it with a five-minute limit and passes only
+when the verifier reports no error. It also builds four broken variants, each of which must fail with
+its own error (a timeout does not count as a failure). One run on four threads with rumur 2025.02.02
+took 1 min 54 s in all:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 12 12
+
+   * - model
+     - result
+     - states
+     - seconds
+   * - ``messages.m``, lines
+     - no error
+     - 559,752
+     - 37
+   * - ``messages.m``, classes
+     - no error
+     - 416,130
+     - 18
+   * - ``allocate.m``
+     - no error
+     - 157,344
+     - 31
+   * - ``messages.m``, victim whatever its count
+     - victim still waits for its fill
+     -
+     - < 1
+   * - ``allocate.m``, no patch
+     - one way a block
+     -
+     - < 1
+   * - ``allocate.m``, no commit bits
+     - count equals references
+     -
+     - < 1
+   * - ``allocate.m``, patch not written back
+     - hit on a way that holds another block
+     -
+     - < 1
+
+The planned rules gave no counterexample. Each broken variant gave one, and the testbench run or RTL
+assertion below is aimed at the same case in both caches. The assertions are in ``tmu_fetch1`` and
+``tmu_fetch2``, and the runs compare every result with the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - variant
+     - shortest trace
+     - bench run, assertion
+   * - no patch
+     - Two pixels miss on block X in one class in consecutive cycles. The second pixel's vector was
+       computed before the first allocation, so it takes another way and two ways hold X.
+     - ``victim_reuse`` (repeated misses on one block), assertion one way a block
+   * - patch not written back
+     - Pixel P hit way 0 on block C. In P's first cycle in the allocate stage way 0 holds X, the patch
+       clears the hit and P waits for a free way. A cycle later the patch has lapsed, P hits way 0 and
+       reads X as C.
+     - ``victim_reuse`` (a new block followed by the victim's old block), ``set_full_hold`` (pixels
+       held in a set whose ways are all referenced)
+   * - no commit bits
+     - A pixel allocates in class 0 while class 1 waits for room for its request. In the next cycle
+       class 0 hits its own new way and counts a second reference, and the count grows by one every
+       held cycle.
+     - ``set_full_hold`` (held for a free way), ``misses_backpressure`` (held for request room, every
+       pixel missing in both caches), assertion count never wraps
+   * - victim whatever its count
+     - A second pixel misses in the class and takes the line that the first pixel still waits for.
+     - ``victim_reuse``, ``misses_backpressure``, assertions fill finds its line waiting and victim
+       never waits for its fill
+
+Every cover of the passing models is reached, among them a hit and a release on one way in one clock,
+a victim freed by that clock's release, a hit on the way allocated in the previous clock, a pixel held
+two clocks after a patch, a count at its bound and an invalidation. The runs aimed at the first three
+are ``workload`` (back-to-back hits on one line), ``set_full_hold`` (a held pixel takes the way that
+the read of its cycle frees) and ``victim_reuse`` (consecutive misses on one block). The fourth is the
+trace of the missing write-back above, and ``csr_during_traffic`` invalidates after the drain. No run
+is aimed at a count at its bound, and no cover in the RTL or the testbench yet shows that a run
+reaches its case.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 16 20 34
+
+   * - macro
+     - count
+     - size (um)
+     - signal-pin edge
+     - use, wrapper
+   * - ``fakeram7_64x28``
+     - 4
+     - 14.63 x 6.00
+     - left, 6.00 um (short)
+     - first-cache banks, ``tmu_ram_64x28``
+   * - ``fakeram7_256x32``
+     - 4
+     - 8.36 x 42.00
+     - left, 42.00 um (long)
+     - second-cache banks, ``tmu_ram_256x32``
+   * - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.60
+     - left, 33.60 um (long)
+     - coordinate buffer, 128 parked pixels, ``tmu_regfile_128x64``
+   * - ``fakeregfile_64x64``
+     - 1
+     - 8.36 x 28.00
+     - left, 28.00 um (long)
+     - reorder buffer, ``tmu_regfile_64x64``
+
+Signal pins are on M4 and the macros block M1 to M4. The ten macros cover 2,271 um2. A ``fakeram`` read
+returns data only in the cycle after a read with ``ce_in`` high. A register file is never read at an
+address written in the same cycle, and each wrapper asserts this. The reorder buffer keeps pixels 0 and
+2 in one word and pixels 1 and 3 in the other (word ``quad * 2 + pixel[0]``, half ``pixel[1]``), so a
+quad's two writes to a word are two cycles apart and each pixel is read the cycle after its own write.
+
+The kit's views of these macros are typical only (0.7 V, 25 C). Their timing is derated by 10% in every
+analysis, and every figure that rests on them (access time, macro power, IR drop, the utilization
+figure's macro part) is an estimate.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - drives
+   * - ``clk``
+     - 0.889 ns
+     - 5.0 ns
+     - every unit, chains 0 to 6
+   * - ``clk_csr``
+     - 4.0 ns
+     - 5.0 ns
+     - register-port side of the crossing (about 60 flops), chain 7
+
+The two clocks are asynchronous. Every signal that crosses between them goes through a two-flop
+synchronizer (``tmu_sync``, ``tmu_reset_sync``) or is held stable under a synchronized level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - crossing
+     - into
+     - why it is safe
+   * - ``rst_n``, ``rst_csr_n``
+     - own domain
+     - two-flop reset synchronizer
+   * - request level
+     - ``clk``
+     - two-flop synchronizer
+   * - acknowledge level
+     - ``clk_csr``
+     - two-flop synchronizer
+   * - held ``we``, ``addr``, ``wdata``
+     - ``clk``
+     - stable from before the request rises until the request falls, latched only after the
+       synchronized request is seen
+   * - read-data register to ``csr_rdata``
+     - port, ``clk_csr``
+     - loaded before the acknowledge rises and held while ``csr_ack`` is high
+
+The held fields are stable for at least two ``clk`` periods before the core latches them, and the read
+data for at least two ``clk_csr`` periods before ``csr_ack`` rises. Their paths are therefore
+constrained by a maximum delay of one period of the receiving clock instead of a false path, which
+keeps them short without tying the clocks together.
+
+
+Resets
+======
+
+``rst_n`` and ``rst_csr_n`` are asynchronous active-low inputs, and both clocks run while either is low.
+Each goes through a two-flop synchronizer in its own domain, and every unit re-registers the result once
+on the ungated clock and uses it as a synchronous active-high reset. The kit's scan flops have no reset
+pin, so this keeps every flop scannable. Data registers of wide pipelines have no reset. Valid bits,
+counters, line valid and filled bits and control state do.
+
+A core reset discards every quad, invalidates both caches, restores the registers except the read-data
+register and sets the expected quad ID back to 0. Returns for requests made before it are dropped by
+the L2 side, which the cluster resets with the unit. A register-port reset clears only the handshake
+logic on ``clk_csr``. What each reset does at the ports, alone and together, is specified in the
+Lapua-TMU interface (Resets).
+
+No port may complete a transfer while the logic behind it is in reset. A port handshake output that is
+a plain flop with a synchronous reset would still be high in the first cycle of the unit reset, so each
+of ``pix_in_ready``, ``pix_out_valid``, ``l2_req_valid``, ``l2_rsp_ready`` and ``csr_ack`` is forced
+low in that same cycle, either by gating its flop with the inverted unit reset or by clearing the flop
+from the synchronizer output one edge early.
+
+Minimum lengths
+---------------
+
+``rst_n`` must stay low for at least 16 ``clk`` cycles. The reset reaches every unit within four edges
+(one for the asynchronous sample, two in the synchronizer, one in the unit's own flop). A root clock
+gate opens one edge after its unit reset rises, because reset is part of its enable, and one gated edge
+then clears every valid bit, tag, count and state machine. That is six cycles. The rest of the length
+is set by the register port. An acknowledge that the core raised before its reset took effect (up to
+four cycles after ``rst_n`` fell) can still be in the ``clk_csr`` synchronizer, and it needs up to two
+more ``clk_csr`` periods (8 ns, nine ``clk`` cycles) to reach ``csr_ack``. Four plus nine is 13 of the
+16 cycles (14.2 ns), so such an acknowledge always shows while ``rst_n`` is still low, which makes the
+outcome of a core reset against a register access unambiguous.
+
+``rst_csr_n`` must stay low for at least 8 ``clk_csr`` cycles. The reset reaches the register-port side
+within four edges and the request to the core falls at the next. The core sees that within two ``clk``
+cycles (under one ``clk_csr`` period), cancels an access it has not performed or drops its
+acknowledge, and the acknowledge is back low on the ``clk_csr`` side two edges later. The crossing is
+therefore idle within seven ``clk_csr`` cycles, before the side leaves reset. The side's idle state
+also waits for the synchronized acknowledge to be low, so a shorter reset would not corrupt an access
+either.
+
+
+Clock gating
+============
+
+Gating has two levels. Each unit has a root gate (``tmu_clock_gate``, ``ICGx1_ASAP7_75t_R``) early in
+the tree, whose enable is a flop on the ungated clock set one cycle before work arrives (the upstream's
+valid-next or the unit's own busy) and ORed with the unit reset. Below it each pipeline register bank is
+written with an enable, and synthesis infers one leaf gate per enable. No leaf gate is instantiated by
+hand. Every gate's SE pin takes ``scan_en``.
+
+Work that arrives unannounced has no cycle of warning, so these stay on the ungated branch:
+
+* the ``pix_in`` input register (gated by its own handshake), beat counter, admission logic and
+  quads-in-flight counter
+* the L2 return register (gated by its own handshake)
+* every synchronizer, in both clock domains
+* every per-unit reset flop and root-gate enable flop
+* the ``clk_csr`` side of the crossing, which is not gated at all
+
+Idle power
+----------
+
+With no quad in flight and the clocks running, every root gate is closed. The idle power is then the
+clock tree up to the root gates, the few dozen flops on the ungated branch that stay clocked, and
+leakage. Against a full load in which some 7,500 flops are clocked every cycle, the switching part is
+a few percent. Leakage at 100 C is the open term and decides whether the
+ratio stays under the specification's 15%. The ratio is measured by the project's idle-power script
+from the workload's activity, and until that run it is an estimate.
+
+
+Scan
+====
+
+Every flop is a scan flop. Synthesis maps to ``DFFHQNx1`` and a script swaps each for ``SDFHx1`` (0.0729
+um2 larger) before placement. Eight chains are stitched in placement order: chains 0 to 6 on ``clk``,
+about 1,070 flops each, and chain 7 on ``clk_csr``. Chain ends are the ``scan_in[7:0]`` and
+``scan_out[7:0]`` pins on the south edge. In the RTL ``scan_in`` is unread and ``scan_out`` is tied
+low, and the scan script connects them. In ``shift`` both clocks run at 5.0 ns with ``scan_en`` high,
+which also forces every clock gate open.
+
+
+Floorplan
+=========
+
+The core is about 170 x 113 um (1.50:1) at 53% utilization, counted as cell area plus macro area over
+core area on the netlist after the scan swap. The outline is set from that netlist and fixed at RTL
+freeze. Data flows west to east and misses go north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - region
+     - contents
+   * - west, x 0-40
+     - input register, bump address generation, first-cache tags
+   * - west-centre, x 40-80
+     - first-cache banks as a 2x2 cluster in the north half (the two columns mirrored, pins facing a
+       10 um channel, 39.3 um wide), coordinate buffer and its record flops in the south half, bump
+       filter and transform between them
+   * - centre, x 75-95
+     - environment address generation, second-cache tags and the allocate loop, kept compact
+   * - north, x 92-146
+     - second-cache banks along the north edge in two mirrored pairs, each pair facing its own 10 um
+       channel (8.36 + 10 + 8.36 = 26.7 um a pair, 53.4 um in all), environment filter below them at
+       the read-data pins
+   * - east, x 146-170
+     - luminance apply, reorder buffer with its pins west, output register
+   * - north edge, x 40-92
+     - L2 request and return registers, with the return bus re-registered toward each bank group
+   * - south centre
+     - register file and crossing, clock and reset pins and synchronizers
+
+Macros are placed in R0 or MY only, turning the pin edge toward their logic, with at least 10 um of
+channel at every pin edge for hold buffers. The floorplan script finds macros and pins by query, and a
+CI script (``scripts/check_floorplan.tcl``) holds the placed design to this table: macros inside their
+regions without overlap, pin edges facing their logic, channel widths, utilization, pin sides and
+routing layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 12 24
+
+   * - edge
+     - ports
+     - pins
+     - layer
+   * - west
+     - ``pix_in_*``
+     - 114
+     - M4
+   * - east
+     - ``pix_out_*``
+     - 34
+     - M4
+   * - north
+     - ``l2_*``, placed over x 20-92
+     - 300
+     - M5
+   * - south
+     - ``csr_*``, clocks, resets, ``scan_*``
+     - 104
+     - M5
+
+Signals route on M1 to M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails under the cells, M5 and M6 straps, and an M8/M9 mesh. The M5 straps run
+over the macros and pick up their M4 supply pins. The block's supply pins (``VDD``, ``VSS``) are on
+M9.
+
+Static IR drop must stay within 3% per rail, 18.9 mV at 0.63 V, which is the block's share measured from
+its M9 pins. The analysis takes the macros at their budgets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 18 18
+
+   * - macro
+     - count
+     - budget (mW)
+     - total (mW)
+   * - ``fakeram7_256x32``
+     - 4
+     - 1.2
+     - 4.8
+   * - ``fakeram7_64x28``
+     - 4
+     - 0.6
+     - 2.4
+   * - ``fakeregfile_128x64``, ``fakeregfile_64x64``
+     - 2
+     - 1.5
+     - 3.0
+
+These budgets are estimates, since the macro models are abstract.
+
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - item
+     - value
+     - derivation
+   * - ``clk`` period
+     - 889 ps
+     - 1 / 1.125 GHz
+   * - setup, hold uncertainty
+     - 27 ps, 8 ps
+     - the specification's, about 3% and 1% of the period
+   * - pixel-port input and output delay
+     - 356 ps
+     - 0.40 x 889, the neighbours sit in the same cluster
+   * - L2-port input and output delay
+     - 489 ps
+     - 0.55 x 889, the crossbar is far
+   * - register-port input and output delay
+     - 2.0 ns
+     - 0.50 x 4.0 ns
+   * - left for the block at a pixel port
+     - 506 ps
+     - 889 - 356 - 27, a buffer and a wire to the port register
+   * - left for the block at an L2 port
+     - 373 ps
+     - 889 - 489 - 27, which is why every L2 port is registered at the pin
+   * - macro access, ``fakeram7_256x32``
+     - 240 ps
+     - 218 ps typical + 10% derate (estimate)
+   * - allocate loop
+     - 610-780 ps
+     - about 13 gate levels at SS without SLVT, against 862 ps (estimate)
+   * - first-cache read to the filter lanes
+     - about 430 ps
+     - macro access plus the 4:1 crossbar (estimate)
+
+Port delays are taken against the mean clock arrival. SLVT cells are allowed on at most 35% of cells
+and LVT is unrestricted. Hold is checked at FF (0.77 V, 0 C) as well as SS.
+
+
+Derived sizes and margins
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - item
+     - size
+     - derivation
+   * - quads in flight
+     - 32, count 6 bits
+     - 5-bit quad ID, each ID in flight once
+   * - coordinate buffer
+     - 128 x 64
+     - 32 quads x 4 pixels, 24 + 24 + 8 + 8 bits
+   * - parked record
+     - 128 x 16 flops
+     - one per coordinate-buffer entry
+   * - reorder buffer
+     - 64 x 64
+     - 32 quads x 2 words, two 32-bit pixels a word
+   * - first-cache count
+     - 8 bits
+     - 128 parked pixels plus up to 3 in cycles 3 to 5 give a bound of 131, above the 127 of 7 bits
+   * - second-cache count
+     - 4 bits
+     - 8 waiting pixels plus the allocate and bypass stages give at most 10, above the 7 of 3 bits
+   * - first-cache bank
+     - 64 words
+     - 16 lines x 16 texels / 4 banks
+   * - second-cache bank
+     - 256 words
+     - 64 lines x 16 texels / 4 banks
+   * - L2 outstanding
+     - 16
+     - FIFO of ``{cache, slot}``, 7 bits an entry
+   * - F_du, F_dv
+     - 24 bits signed
+     - at most 128 x 65536 = 2^23 in magnitude
+   * - F_L
+     - 25 bits
+     - at most 256 x 65536 = 2^24
+   * - X_s, X_t
+     - 41 bits signed
+     - two products of at most 2^15 x 2^23
+   * - offset, shifted coordinate
+     - S5.20
+     - offset at most 16, coordinate below 24 in magnitude
+   * - Y
+     - 42 bits signed
+     - two terms of at most 2^39 in magnitude
+   * - lum
+     - 13 bits
+     - 0 to 4096
+   * - F_c
+     - 24 bits
+     - at most 255 x 65536
+   * - F_c x lum
+     - 36 bits
+     - at most 255 x 2^16 x 2^12
+   * - area per cell
+     - about 0.165 um2
+     - 19,210 um2 x 0.53 = 10,181 um2, less 2,271 um2 of macros, over 48,000 cells
+   * - scan swap
+     - about 550 um2
+     - about 7,500 flops x 0.0729 um2, near 3 points of utilization, counted in the 53%
+
+The area, flop count and timing figures above are estimates until the first synthesis.
+
+
+Sizing
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - item
+     - planned
+     - result
+   * - cell count after the scan swap
+     - about 48,000
+     - not yet synthesized
+   * - ``TEXELS_PER_CLOCK``
+     - 4 (accepted 2 to 4)
+     - not yet chosen, the RTL default is 4
+   * - hit throughput at that value
+     - 1,000 pixels a 1,000 cycles
+     - not yet measured
+   * - hit latency at that value
+     - 22 cycles
+     - not yet measured
+
+At 2 the workload would give 500 pixels a 1,000 cycles, below the specification's throughput figure,
+so 4 is the value this plan is built for.
