@@ -1,0 +1,48 @@
+// Register port handshake on clk_csr
+module tmu_csr_port (
+  input  logic        clk_csr,
+  input  logic        rst_csr,
+
+  input  logic        csr_req,
+  input  logic        csr_we,
+  input  logic [15:0] csr_addr,
+  input  logic [31:0] csr_wdata,
+  output logic        csr_ack,
+
+  output logic        request,
+  output logic        held_write,
+  output logic [13:0] held_word,
+  output logic [31:0] held_data,
+  input  logic        core_ack_sync
+);
+
+  logic start;
+
+  // A new access waits until the core has dropped the acknowledge of the previous one.
+  assign start = csr_req & ~request & ~csr_ack & ~core_ack_sync;
+
+  always_ff @(posedge clk_csr) begin
+    if (rst_csr) begin
+      request <= 1'b0;
+      csr_ack <= 1'b0;
+    end else begin
+      if (start) begin
+        request <= 1'b1;
+      end else if (request && core_ack_sync) begin
+        request <= 1'b0;
+        csr_ack <= 1'b1;
+      end else if (csr_ack && !csr_req && !core_ack_sync) begin
+        csr_ack <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_csr) begin
+    if (start) begin
+      held_write <= csr_we;
+      held_word  <= csr_addr[15:2];
+      held_data  <= csr_wdata;
+    end
+  end
+
+endmodule
