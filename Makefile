@@ -1,0 +1,34 @@
+# Lapua-TMU: build, test and sign-off entry points
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SIGNOFF_CONFIG := signoff/tmu.toml
+
+.PHONY: all test ci model sim unit signoff views clean
+
+all: place
+
+include flow/flow.mk
+
+# Continuous integration: function checks, flow through global placement,
+# constraints at placement, floorplan and scan targets
+test ci:
+	bash scripts/ci.sh
+
+# Protocol models of both caches (rumur); not part of CI
+model:
+	$(MAKE) -C protocol model
+
+# Top-level bench on the RTL, every run
+sim:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/sim
+
+# Unit benches
+unit:
+	bash tests/unit/control/run.sh
+	bash tests/unit/datapath/run.sh
+	bash tests/unit/fetch1/run.sh
+	bash tests/unit/fetch2/run.sh
+	python3 model/test_tmu_model.py
+
+clean: flow-clean
+	rm -rf build/signoff build/bench build/protocol
