@@ -442,6 +442,8 @@ module tmu_fetch1 (
       allocate_used      <= lookup_used;
       allocate_tag       <= lookup_tag;
       allocate_same      <= lookup_same;
+    end else if (allocate_valid) begin
+      allocate_footprint.way <= footprint_now.way;
     end
   end
 
@@ -454,7 +456,6 @@ module tmu_fetch1 (
     end else if (allocate_valid) begin
       allocate_hit       <= hit_vector;
       allocate_committed <= allocate_committed | commit;
-      allocate_footprint.way <= footprint_now.way;
     end
   end
 
