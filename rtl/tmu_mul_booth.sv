@@ -44,9 +44,9 @@ module tmu_mul_booth #(
       single = ROW_WIDTH'({1'b0, multiplicand});
     end
     if (MULTIPLIER_SIGNED) begin
-      bits = {(2 * DIGITS + 1)'($signed(multiplier)), 1'b0};
+      bits = {(2 * DIGITS)'($signed(multiplier)), 1'b0};
     end else begin
-      bits = {(2 * DIGITS + 1)'({1'b0, multiplier}), 1'b0};
+      bits = {(2 * DIGITS)'({1'b0, multiplier}), 1'b0};
     end
   end
 
