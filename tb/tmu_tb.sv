@@ -123,15 +123,20 @@ module tmu_tb;
   endfunction
 
   task automatic summary();
-    $display("SUMMARY test=%s cycles=%0d quads_in=%0d pixels_in=%0d pixels_out=%0d l2_requests=%0d l2_beats=%0d max_outstanding=%0d csr_transfers=%0d core_resets=%0d csr_resets=%0d errors=%0d",
-             test_name, cycle, quads_in, pixels_in, pixels_out, l2.requests, l2.beats, l2.max_outstanding,
-             csr_transfers, core_resets, csr_resets, errors + l2.errors);
+    $display("SUMMARY test=%s cycles=%0d quads_in=%0d pixels_in=%0d pixels_out=%0d max_quads_in_flight=%0d",
+             test_name, cycle, quads_in, pixels_in, pixels_out, max_in_flight);
+    $display("SUMMARY l2_requests=%0d l2_beats=%0d max_outstanding=%0d csr_transfers=%0d core_resets=%0d csr_resets=%0d errors=%0d",
+             l2.requests, l2.beats, l2.max_outstanding, csr_transfers, core_resets, csr_resets, errors + l2.errors);
   endtask
 
   task automatic fail(string text);
     summary();
     $display("BENCH FAIL %0.3f ns test=%s: %s", $realtime, test_name, text);
     $finish;
+
+    // $finish takes effect at the end of the time step, so stop this process here
+    forever
+      #1.0;
   endtask
 
   function automatic void report(string text);
@@ -301,7 +306,6 @@ module tmu_tb;
   result_t result_queue[$];
 
   int  input_gap_percent = 0;
-  bit  input_hold = 0;
   int  output_mode = 0;
   int  output_ready_percent = 100;
   bit  output_forced_low = 0;
@@ -312,7 +316,6 @@ module tmu_tb;
   int  core_reset_cycles = 0;
   int  next_id = 0;
   int  current_id = 0;
-  int  presented = 0;
   int  quad_serial = 0;
   int  quads_in = 0;
   int  pixels_in = 0;
@@ -538,7 +541,7 @@ module tmu_tb;
         void'(drive_queue.pop_front());
         pix_in_valid = 1'b0;
       end
-      if (!pix_in_valid && !input_hold && drive_queue.size() > 0 && !chance(input_gap_percent)) begin
+      if (!pix_in_valid && drive_queue.size() > 0 && !chance(input_gap_percent)) begin
         beat_t beat;
         logic [111:0] data;
         beat = drive_queue[0];
@@ -550,7 +553,6 @@ module tmu_tb;
         data[100:96] = beat.scramble_id && beat.pixel != 0 ? 5'(random_next()) : 5'(current_id);
         pix_in_data = data;
         pix_in_valid = 1'b1;
-        presented = cycle;
       end
       pix_out_ready = output_ready_next();
     end

@@ -39,12 +39,10 @@ module tmu_tb_l2 (
   int  requests = 0;
   int  beats = 0;
   int  max_outstanding = 0;
-  int  last_event = 0;
   int  reset_cycles = 0;
   int  cycles_since_reset = 100;
   bit  ready_seen = 1'b1;
   int  beat_index = 0;
-  bit  request_taken = 0;
   bit  return_taken = 0;
   bit  return_taken_before = 0;
   bit  held = 0;
@@ -87,7 +85,6 @@ module tmu_tb_l2 (
 
   // sample: what the coming rising edge will transfer
   always @(negedge clk) begin
-    request_taken = 1'b0;
     return_taken = 1'b0;
     if (!rst_n) begin
       cycles_since_reset = 0;
@@ -117,7 +114,6 @@ module tmu_tb_l2 (
 
       if (l2_req_valid === 1'b1 && l2_req_ready === 1'b1) begin
         request_t request;
-        request_taken = 1'b1;
         if (check_duplicates)
           foreach (pending[index])
             if (pending[index].line == l2_req_data)
@@ -126,7 +122,6 @@ module tmu_tb_l2 (
         request.due = cycle + 1 + random_range(latency_min, latency_max);
         pending.push_back(request);
         requests++;
-        last_event = cycle;
         if (pending.size() > max_outstanding)
           max_outstanding = pending.size();
         if (pending.size() > MAX_OUTSTANDING)
@@ -138,7 +133,6 @@ module tmu_tb_l2 (
         return_taken = 1'b1;
         return_taken_before = 1'b1;
         beats++;
-        last_event = cycle;
       end
     end
   end

@@ -171,7 +171,7 @@ class Case:
         return len(self.memory), sum(len(quads) for _, _, quads in self.segments)
 
 
-# Shared pieces
+# Common pieces
 
 def random_quads(case, count, spread=1 << 14, covered=1.0):
     """Quads of nearby pixels at random places, as a rasterizer sends them."""
@@ -256,43 +256,58 @@ def reuse_sequence(rng, pool, length, ways=4):
     return order[:length]
 
 
+def first_cache_pools(count_x, count_y):
+    """Blocks of each parity class."""
+    return [class_pool((cx, cy), count_x, count_y) for cy in (0, 1) for cx in (0, 1)]
+
+
+def second_cache_pools():
+    """Blocks of each set of each class in a map 16 blocks wide and high."""
+    return [class_pool((cx + 2 * sx, cy + 2 * sy), 4, 4, step=4)
+            for cy in (0, 1) for cx in (0, 1) for sy in (0, 1) for sx in (0, 1)]
+
+
 def gen_victim_reuse(case):
     rng = case.rng
 
-    # first cache: class (0,0) of a 64x64 bump map; environment always in one block
+    # first cache, every class of a 64x64 bump map; environment always in one block
     bump = texture(0x0100, 6, 6)
     env = texture(0x0800, 4, 4)
-    blocks = reuse_sequence(rng, class_pool((0, 0), 8, 8), 200)
+    blocks = [block for pool in first_cache_pools(8, 8) for block in reuse_sequence(rng, pool, 56)]
     beats = [beat(inside(block, rng), inside((1, 1), rng), bump, env, rng) for block in blocks]
     case.segment("first", state(bump, env, lum=(0x0E00, 0x0100)), quads_of(beats))
 
-    # second cache: sets (0,0) of class (0,0) and (1,1) of class (0,1)
+    # second cache, every set of every class
     bump = texture(0x0100, 2, 2)
     env = texture(0x2000, 6, 6)
-    set00 = class_pool((0, 0), 4, 4, step=4)
-    set11 = class_pool((3, 2), 4, 4, step=4)
-    blocks = reuse_sequence(rng, set00, 100) + reuse_sequence(rng, set11, 100)
+    blocks = [block for pool in second_cache_pools() for block in reuse_sequence(rng, pool, 24)]
     beats = [beat(inside((0, 0), rng), inside(block, rng), bump, env, rng) for block in blocks]
     case.segment("second", state(bump, env, lum=(0x1000, 0)), quads_of(beats))
 
     # both at once
     bump = texture(0x0100, 6, 6)
-    first = reuse_sequence(rng, class_pool((1, 1), 8, 8), 160)
-    second = reuse_sequence(rng, set00, 160)
+    first = [block for pool in first_cache_pools(8, 8) for block in reuse_sequence(rng, pool, 40)]
+    second = [block for pool in second_cache_pools()[::2] for block in reuse_sequence(rng, pool, 20)]
     beats = [beat(inside(b1, rng), inside(b2, rng), bump, env, rng) for b1, b2 in zip(first, second)]
     case.segment("both", state(bump, env, lum=(0x0C00, 0x0080)), quads_of(beats))
 
 
-def full_set_rounds(pool, rounds):
+def full_set_rounds(pools, rounds):
     """Pixels for rounds of four misses that fill one set, then a corner pixel on a fifth block of that
-    set whose other classes hit (preloaded a round earlier) and miss. Yields (kind, block)."""
-    heads = [pool[(5 * index + 4) % len(pool)] for index in range(rounds)]
-    order = [("preload", heads[0])]
-    for index, head in enumerate(heads):
+    set whose other classes hit (preloaded a round earlier) and miss. The rounds visit the pools in turn.
+    Returns (kind, block) pairs."""
+    uses = [0] * len(pools)
+    plans = []
+    for index in range(rounds):
+        pool = pools[index % len(pools)]
+        use = uses[index % len(pools)]
+        uses[index % len(pools)] += 1
+        plans.append(([pool[(5 * use + k) % len(pool)] for k in range(4)], pool[(5 * use + 4) % len(pool)]))
+    order = [("preload", plans[0][1])]
+    for index, (fills, head) in enumerate(plans):
         if index + 1 < rounds:
-            order.append(("preload", heads[index + 1]))
-        for k in range(4):
-            order.append(("inside", pool[(5 * index + k) % len(pool)]))
+            order.append(("preload", plans[index + 1][1]))
+        order.extend(("inside", block) for block in fills)
         order.append(("corner", head))
         order.append(("inside", (head[0] + 1, head[1])))
         order.append(("inside", (head[0] + 1, head[1])))
@@ -310,22 +325,22 @@ def round_texel(kind, block, rng):
 def gen_set_full_hold(case):
     rng = case.rng
 
-    # second cache: set (0,0) of class (0,0) in a 64x64 environment map
+    # second cache: each set of each class of a 64x64 environment map in turn
     bump = texture(0x0100, 2, 2)
     env = texture(0x4000, 6, 6)
-    pool = class_pool((0, 0), 4, 4, step=4)
     beats = [beat(inside((0, 0), rng), round_texel(kind, block, rng), bump, env, rng)
-             for kind, block in full_set_rounds(pool, 36)]
+             for kind, block in full_set_rounds(second_cache_pools(), 48)]
     pad(beats, lambda: beat(inside((0, 0), rng), inside((1, 0), rng), bump, env, rng))
     case.segment("second", state(bump, env, lum=(0x1000, 0x0040)), quads_of(beats))
 
-    # first cache: class (0,0) of a 128x128 bump map, twenty blocks in turn
+    # first cache: each class of a 128x128 bump map in turn, twenty blocks a class
     bump = texture(0x0800, 7, 7)
     env = texture(0x0200, 2, 2)
-    pool = class_pool((0, 0), 15, 15)
-    rng.shuffle(pool)
+    pools = first_cache_pools(5, 4)
+    for pool in pools:
+        rng.shuffle(pool)
     beats = [beat(round_texel(kind, block, rng), inside((0, 0), rng), bump, env, rng)
-             for kind, block in full_set_rounds(pool[:20], 36)]
+             for kind, block in full_set_rounds(pools, 24)]
     pad(beats, lambda: beat(inside((1, 1), rng), inside((0, 0), rng), bump, env, rng))
     case.segment("first", state(bump, env, lum=(0x0F00, 0)), quads_of(beats))
 
