@@ -81,6 +81,30 @@ module tmu_addr1 (
 
   assign {head_token, head_bump_s, head_bump_t, head_env_s, head_env_t} = head_data;
 
+  // Local copies of the texture format, to keep the long route from the
+  // register file off the shifter select. The format changes only while no
+  // quad is in flight, and a new quad needs more than one cycle after that to
+  // reach this unit, so the copies are current for every pixel. The shifters
+  // and the wrap logic each have their own copy, held apart by keep.
+  logic [3:0] shift_log2w;
+  logic [3:0] shift_log2h;
+  logic [3:0] log2w;
+  logic [3:0] log2h;
+  logic       clamp_s;
+  logic       clamp_t;
+
+  (* keep *) always_ff @(posedge clk) begin
+    shift_log2w <= bump_log2w;
+    shift_log2h <= bump_log2h;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    log2w   <= bump_log2w;
+    log2h   <= bump_log2h;
+    clamp_s <= bump_clamp_s;
+    clamp_t <= bump_clamp_t;
+  end
+
   // texel index, weight and repeat or clamp, cycle 1
   localparam int INDEX_WIDTH = 16;
 
@@ -91,14 +115,14 @@ module tmu_addr1 (
 
   tmu_texcoord #(.COORD_WIDTH(24)) u_coord_s (
     .coord     (head_bump_s),
-    .log2_size (bump_log2w),
+    .log2_size (shift_log2w),
     .index     (index_s),
     .weight    (fraction_s)
   );
 
   tmu_texcoord #(.COORD_WIDTH(24)) u_coord_t (
     .coord     (head_bump_t),
-    .log2_size (bump_log2h),
+    .log2_size (shift_log2h),
     .index     (index_t),
     .weight    (fraction_t)
   );
@@ -113,8 +137,8 @@ module tmu_addr1 (
   tmu_texwrap #(.INDEX_WIDTH(INDEX_WIDTH)) u_wrap_s (
     .index     (index_s),
     .fraction  (fraction_s),
-    .log2_size (bump_log2w),
-    .clamp     (bump_clamp_s),
+    .log2_size (log2w),
+    .clamp     (clamp_s),
     .texel0    (x0),
     .texel1    (x1),
     .weight    (frac_s)
@@ -123,8 +147,8 @@ module tmu_addr1 (
   tmu_texwrap #(.INDEX_WIDTH(INDEX_WIDTH)) u_wrap_t (
     .index     (index_t),
     .fraction  (fraction_t),
-    .log2_size (bump_log2h),
-    .clamp     (bump_clamp_t),
+    .log2_size (log2h),
+    .clamp     (clamp_t),
     .texel0    (y0),
     .texel1    (y1),
     .weight    (frac_t)

@@ -6,14 +6,15 @@
 // arithmetic. Below four texels a clock one row blender serves both rows on
 // consecutive cycles, so a pixel is taken every other cycle and the filter
 // has one more stage. A texel channel may come with a one-bit increment
-// (in_increment, texels 00, 10, 01, 11 from index 0). The second stage also forms frac_t * scale for units
-// that fold a per-pixel scale into the blend.
+// (in_increment, texels 00, 10, 01, 11 from index 0). The filter also forms
+// frac_t * scale for units that fold a per-pixel scale into the blend.
 module tmu_bilinear #(
   parameter int TEXELS_PER_CLOCK = 4,
   parameter int CHANNELS         = 4,
   parameter int WIDTH            = 8,
   parameter int SCALE_WIDTH      = 1,
-  parameter int SIDE_WIDTH       = 8
+  parameter int SIDE_WIDTH       = 8,
+  parameter int FRAC_T_COPIES    = 1
 ) (
   input  logic                               clk,
   input  logic                               gated_clk,
@@ -35,7 +36,7 @@ module tmu_bilinear #(
   input  logic                               out_ready,
   output logic [CHANNELS-1:0][WIDTH+7:0]     out_base,
   output logic [CHANNELS-1:0][WIDTH+8:0]     out_slope,
-  output logic [7:0]                         out_frac_t,
+  output logic [FRAC_T_COPIES-1:0][7:0]      out_frac_t,
   output logic [SCALE_WIDTH+7:0]             out_scaled,
   output logic [SIDE_WIDTH-1:0]              out_side,
 
@@ -45,6 +46,32 @@ module tmu_bilinear #(
   localparam int PASSES    = (TEXELS_PER_CLOCK >= 4) ? 1 : 2;
   localparam int SUM_WIDTH = WIDTH + 9;
 
+  // per-pixel scale times frac_t, left as a carry-save pair
+  localparam int SCALED_WIDTH = SCALE_WIDTH + 8;
+  localparam int SCALE_DIGITS = 5;
+
+  logic [SCALE_DIGITS:0][SCALED_WIDTH-1:0] scale_rows;
+  logic [SCALED_WIDTH-1:0]                 scale_sum;
+  logic [SCALED_WIDTH-1:0]                 scale_carry;
+
+  tmu_mul_booth #(
+    .MULTIPLICAND_WIDTH  (SCALE_WIDTH),
+    .MULTIPLICAND_SIGNED (1'b0),
+    .MULTIPLIER_WIDTH    (8),
+    .MULTIPLIER_SIGNED   (1'b0),
+    .WIDTH               (SCALED_WIDTH)
+  ) u_scale_products (
+    .multiplicand (in_scale),
+    .multiplier   (in_frac_t),
+    .rows         (scale_rows)
+  );
+
+  tmu_mul_csa #(.ROWS(SCALE_DIGITS + 1), .WIDTH(SCALED_WIDTH)) u_scale_tree (
+    .rows  (scale_rows),
+    .sum   (scale_sum),
+    .carry (scale_carry)
+  );
+
   // row pairs, ready for the second stage
   logic                                  row_valid;
   logic                                  row_ready;
@@ -53,7 +80,8 @@ module tmu_bilinear #(
   logic [CHANNELS-1:0][SUM_WIDTH-1:0]    row1_sum;
   logic [CHANNELS-1:0][SUM_WIDTH-1:0]    row1_carry;
   logic [7:0]                            row_frac_t;
-  logic [SCALE_WIDTH-1:0]                row_scale;
+  logic [SCALED_WIDTH-1:0]               row_scaled_sum;
+  logic [SCALED_WIDTH-1:0]               row_scaled_carry;
   logic [SIDE_WIDTH-1:0]                 row_side;
   logic                                  row_busy;
 
@@ -106,9 +134,10 @@ module tmu_bilinear #(
         row0_carry <= blend0_carry;
         row1_sum   <= blend1_sum;
         row1_carry <= blend1_carry;
-        row_frac_t <= in_frac_t;
-        row_scale  <= in_scale;
-        row_side   <= in_side;
+        row_frac_t       <= in_frac_t;
+        row_scaled_sum   <= scale_sum;
+        row_scaled_carry <= scale_carry;
+        row_side         <= in_side;
       end
     end
 
@@ -124,7 +153,8 @@ module tmu_bilinear #(
     logic [CHANNELS-1:0]                hold_increment11;
     logic [7:0]                         hold_frac_s;
     logic [7:0]                         hold_frac_t;
-    logic [SCALE_WIDTH-1:0]             hold_scale;
+    logic [SCALED_WIDTH-1:0]            hold_scaled_sum;
+    logic [SCALED_WIDTH-1:0]            hold_scaled_carry;
     logic [SIDE_WIDTH-1:0]              hold_side;
 
     logic [CHANNELS-1:0][WIDTH-1:0]     blend_a;
@@ -180,7 +210,8 @@ module tmu_bilinear #(
         hold_increment11 <= in_increment[3];
         hold_frac_s     <= in_frac_s;
         hold_frac_t     <= in_frac_t;
-        hold_scale      <= in_scale;
+        hold_scaled_sum   <= scale_sum;
+        hold_scaled_carry <= scale_carry;
         hold_side       <= in_side;
       end
     end
@@ -199,9 +230,10 @@ module tmu_bilinear #(
         row0_carry <= hold_row0_carry;
         row1_sum   <= blend_sum;
         row1_carry <= blend_carry;
-        row_frac_t <= hold_frac_t;
-        row_scale  <= hold_scale;
-        row_side   <= hold_side;
+        row_frac_t       <= hold_frac_t;
+        row_scaled_sum   <= hold_scaled_sum;
+        row_scaled_carry <= hold_scaled_carry;
+        row_side         <= hold_side;
       end
     end
 
@@ -218,32 +250,6 @@ module tmu_bilinear #(
     end
   end
 
-  // per-pixel scale times frac_t
-  localparam int SCALED_WIDTH = SCALE_WIDTH + 8;
-  localparam int SCALE_DIGITS = 5;
-
-  logic [SCALE_DIGITS:0][SCALED_WIDTH-1:0] scale_rows;
-  logic [SCALED_WIDTH-1:0]                 scale_sum;
-  logic [SCALED_WIDTH-1:0]                 scale_carry;
-
-  tmu_mul_booth #(
-    .MULTIPLICAND_WIDTH  (SCALE_WIDTH),
-    .MULTIPLICAND_SIGNED (1'b0),
-    .MULTIPLIER_WIDTH    (8),
-    .MULTIPLIER_SIGNED   (1'b0),
-    .WIDTH               (SCALED_WIDTH)
-  ) u_scale_products (
-    .multiplicand (row_scale),
-    .multiplier   (row_frac_t),
-    .rows         (scale_rows)
-  );
-
-  tmu_mul_csa #(.ROWS(SCALE_DIGITS + 1), .WIDTH(SCALED_WIDTH)) u_scale_tree (
-    .rows  (scale_rows),
-    .sum   (scale_sum),
-    .carry (scale_carry)
-  );
-
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       out_valid <= 1'b0;
@@ -255,12 +261,21 @@ module tmu_bilinear #(
   always_ff @(posedge gated_clk) begin
     if (row_valid & row_ready) begin
       for (int c = 0; c < CHANNELS; c++) begin
-        out_base[c]  <= base[c][WIDTH+7:0];
+        out_base[c]  <= (WIDTH + 8)'(base[c]);
         out_slope[c] <= slope[c];
       end
-      out_frac_t <= row_frac_t;
-      out_scaled <= scale_sum + scale_carry;
+      out_scaled <= row_scaled_sum + row_scaled_carry;
       out_side   <= row_side;
+    end
+  end
+
+  // Each copy of frac_t feeds the Booth digits of one unit product, so that
+  // no single flop drives them all. The keep attribute holds the copies apart.
+  for (genvar k = 0; k < FRAC_T_COPIES; k++) begin : g_frac_t
+    (* keep *) always_ff @(posedge gated_clk) begin
+      if (row_valid & row_ready) begin
+        out_frac_t[k] <= row_frac_t;
+      end
     end
   end
 

@@ -116,7 +116,7 @@ module tmu_bump #(
   logic                   filter_ready;
   logic [2:0][16:0]       filter_base;
   logic [2:0][17:0]       filter_slope;
-  logic [7:0]             filter_frac_t;
+  logic [2:0][7:0]        filter_frac_t;
   logic [8:0]             filter_scaled;
   logic [SIDE_WIDTH-1:0]  filter_side;
 
@@ -125,7 +125,8 @@ module tmu_bump #(
     .CHANNELS         (3),
     .WIDTH            (9),
     .SCALE_WIDTH      (1),
-    .SIDE_WIDTH       (SIDE_WIDTH)
+    .SIDE_WIDTH       (SIDE_WIDTH),
+    .FRAC_T_COPIES    (3)
   ) u_filter (
     .clk        (clk),
     .gated_clk  (gated_clk),
@@ -169,7 +170,7 @@ module tmu_bump #(
       .WIDTH               (25)
     ) u_products (
       .multiplicand (filter_slope[c]),
-      .multiplier   (filter_frac_t),
+      .multiplier   (filter_frac_t[c]),
       .rows         (products)
     );
 
@@ -200,8 +201,25 @@ module tmu_bump #(
   always_ff @(posedge gated_clk) begin
     if (filter_valid & filter_ready) begin
       {column_token, column_env_s, column_env_t} <= filter_side;
+    end
+  end
+
+  // The t products take their own copy of du and dv, which halves the load
+  // on each filtered bit. The keep attribute on both holds the copies apart.
+  logic [1:0][23:0] filtered_copy;
+
+  (* keep *) always_ff @(posedge gated_clk) begin
+    if (filter_valid & filter_ready) begin
       for (int c = 0; c < 3; c++) begin
         filtered[c] <= column_sum[c] + column_carry[c];
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge gated_clk) begin
+    if (filter_valid & filter_ready) begin
+      for (int c = 0; c < 2; c++) begin
+        filtered_copy[c] <= 24'(column_sum[c] + column_carry[c]);
       end
     end
   end
@@ -210,9 +228,13 @@ module tmu_bump #(
   // subtracts 2^23, which is an inversion of bit 23.
   logic [23:0] filtered_du;
   logic [23:0] filtered_dv;
+  logic [23:0] filtered_t_du;
+  logic [23:0] filtered_t_dv;
 
-  assign filtered_du = {~filtered[0][23], filtered[0][22:0]};
-  assign filtered_dv = {~filtered[1][23], filtered[1][22:0]};
+  assign filtered_du   = {~filtered[0][23], filtered[0][22:0]};
+  assign filtered_dv   = {~filtered[1][23], filtered[1][22:0]};
+  assign filtered_t_du = {~filtered_copy[0][23], filtered_copy[0][22:0]};
+  assign filtered_t_dv = {~filtered_copy[1][23], filtered_copy[1][22:0]};
 
   // matrix and luminance products, cycle 8
   localparam int OFFSET_WIDTH = 41;
@@ -259,7 +281,7 @@ module tmu_bump #(
     .MULTIPLIER_WIDTH   (16), .MULTIPLIER_SIGNED   (1'b1),
     .WIDTH              (OFFSET_WIDTH)
   ) u_t_du (
-    .multiplicand (filtered_du),
+    .multiplicand (filtered_t_du),
     .multiplier   (m10),
     .rows         (offset_t_du)
   );
@@ -269,7 +291,7 @@ module tmu_bump #(
     .MULTIPLIER_WIDTH   (16), .MULTIPLIER_SIGNED   (1'b1),
     .WIDTH              (OFFSET_WIDTH)
   ) u_t_dv (
-    .multiplicand (filtered_dv),
+    .multiplicand (filtered_t_dv),
     .multiplier   (m11),
     .rows         (offset_t_dv)
   );

@@ -219,13 +219,23 @@ module tmu_env #(
   end
 
   // resolve, round and saturate, cycle 18
+  // The upper ten bits are added both with and without the carry out of the
+  // lower 28, and saturated each way, so that carry only picks the result.
   function automatic logic [7:0] saturated_channel(
     input logic [COLOR_WIDTH-1:0] sum,
     input logic [COLOR_WIDTH-1:0] carry
   );
-    logic [COLOR_WIDTH-1:0] total;
-    total = sum + carry;
-    return (|total[37:36]) ? 8'd255 : total[35:28];
+    logic [28:0] low;
+    logic [9:0]  high;
+    logic [9:0]  high_next;
+    logic [7:0]  level;
+    logic [7:0]  level_next;
+    low        = {1'b0, sum[27:0]} + {1'b0, carry[27:0]};
+    high       = sum[37:28] + carry[37:28];
+    high_next  = sum[37:28] + carry[37:28] + 10'd1;
+    level      = (|high[9:8]) ? 8'd255 : high[7:0];
+    level_next = (|high_next[9:8]) ? 8'd255 : high_next[7:0];
+    return low[28] ? level_next : level;
   endfunction
 
   logic                   apply_covered;

@@ -15,6 +15,10 @@ module tmu_input_skid #(
   input  logic             head_take
 );
 
+  // one select copy for every byte of the beat
+  localparam int GROUP  = 8;
+  localparam int GROUPS = (WIDTH + GROUP - 1) / GROUP;
+
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
   logic             arrive;
@@ -22,7 +26,6 @@ module tmu_input_skid #(
 
   assign arrive     = in_valid & in_ready;
   assign head_valid = skid_valid | arrive;
-  assign head_data  = skid_valid ? skid_data : in_data;
   assign skid_next  = head_valid & ~head_take;
 
   // Ready is low whenever the skid entry is occupied, so a beat that arrives
@@ -35,6 +38,26 @@ module tmu_input_skid #(
       skid_valid <= skid_next;
       in_ready   <= ~skid_next;
     end
+  end
+
+  // The head select feeds the first arithmetic stage of the unit behind, so
+  // each byte has its own copy of skid_valid. The keep attribute stops
+  // synthesis from merging the copies back into one flop.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_select
+    localparam int LOW  = g * GROUP;
+    localparam int SIZE = (WIDTH - LOW < GROUP) ? WIDTH - LOW : GROUP;
+
+    logic select;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        select <= 1'b0;
+      end else begin
+        select <= skid_next;
+      end
+    end
+
+    assign head_data[LOW +: SIZE] = select ? skid_data[LOW +: SIZE] : in_data[LOW +: SIZE];
   end
 
   // The entry fills only while the unit is stalled, so its root gate is open.
