@@ -189,11 +189,16 @@ module tmu_tb;
     logic [223:0] registers;
     int           first;
     int           count;
+    int           request_first;
+    int           request_count;
   } segment_t;
 
   segment_t segments[$];
   logic [447:0] case_beats[$];
   logic [127:0] case_results[$];
+  bit           case_drain[$];
+  logic [39:0]  request_lines[$];
+  int           request_expected[$];
 
   function automatic logic [31:0] segment_register(int segment, int index);
     return segments[segment].registers[32 * index +: 32];
@@ -243,6 +248,8 @@ module tmu_tb;
         segment.registers = '0;
         segment.first = case_beats.size();
         segment.count = 0;
+        segment.request_first = request_lines.size();
+        segment.request_count = 0;
         segments.push_back(segment);
       end else if (word == "state") begin
         for (int index = 0; index < 7; index++) begin
@@ -267,7 +274,22 @@ module tmu_tb;
           fail({"short quad line in ", path});
         case_beats.push_back(beats);
         case_results.push_back(results);
+        case_drain.push_back(0);
         segments[segments.size() - 1].count++;
+      end else if (word == "drain") begin
+        if (case_drain.size() == 0)
+          fail({"drain before any quad in ", path});
+        case_drain[case_drain.size() - 1] = 1;
+      end else if (word == "req") begin
+        logic [39:0] line;
+        int expected;
+        code = $fscanf(file, "%h", line);
+        code = $fscanf(file, "%d", expected);
+        if (code != 1 || segments.size() == 0)
+          fail({"bad request record in ", path});
+        request_lines.push_back(line);
+        request_expected.push_back(expected);
+        segments[segments.size() - 1].request_count++;
       end else begin
         fail({"unknown record '", word, "' in ", path});
       end
@@ -970,6 +992,33 @@ module tmu_tb;
     wait_idle();
   endtask
 
+  // Quads sent in groups that each drain before the next, then the L2 requests of every listed line
+  // counted. Any write of ENV_BASE invalidates the second cache, so a repeated pass starts empty too.
+  task automatic run_counted(string label);
+    int segment;
+    segment = find_segment(label);
+    if (segments[segment].request_count == 0)
+      fail({"no request counts in segment ", label});
+    apply_state(segment);
+    write_register(ENV_BASE, segment_register(segment, ENV_BASE));
+    l2.line_requests.delete();
+    for (int index = 0; index < segments[segment].count; index++) begin
+      push_quad(segment, index);
+      if (case_drain[segments[segment].first + index])
+        wait_idle();
+    end
+    wait_idle();
+    for (int index = 0; index < segments[segment].request_count; index++) begin
+      logic [39:0] line;
+      int seen;
+      line = request_lines[segments[segment].request_first + index];
+      seen = l2.line_requests.exists(line) ? l2.line_requests[line] : 0;
+      if (seen != request_expected[segments[segment].request_first + index])
+        report($sformatf("segment %s: line %h requested %0d times, expected %0d", label, line, seen,
+                         request_expected[segments[segment].request_first + index]));
+    end
+  endtask
+
   // background register access, for accesses that a reset or a stream must overlap
 
   bit          background_busy = 0;
@@ -1090,7 +1139,8 @@ module tmu_tb;
     $display("FIGURE idle_end_ns %0.3f", $realtime);
   endtask
 
-  // victim_reuse: a new block followed by the victim's old block, repeated misses on one block
+  // victim_reuse: a new block followed by the victim's old block, repeated misses on one block, and the
+  // block used last surviving the next miss
 
   task automatic test_victim_reuse();
     set_traffic(0, 1, 85, 5, 60, 70, 20);
@@ -1101,9 +1151,16 @@ module tmu_tb;
     run_segment("first");
     run_segment("second");
     run_segment("both");
+
+    // Four misses in one quad must take four ways, so their fills come back slowly.
+    set_traffic(0, 0, 100, 16, 24, 100, 0);
+    run_counted("recent");
+    set_traffic(10, 1, 85, 20, 40, 80, 10);
+    run_counted("recent");
   endtask
 
-  // set_full_hold: every way of a set referenced while the same pixel's other classes hit and miss
+  // set_full_hold: every way of a set referenced while the same pixel's other classes hit and miss, and
+  // counts released so that a new block needs the freed way
 
   task automatic test_set_full_hold();
     set_traffic(0, 0, 100, 45, 60, 100, 0);
@@ -1112,6 +1169,12 @@ module tmu_tb;
     set_traffic(0, 1, 90, 30, 60, 80, 10);
     run_segment("second");
     run_segment("first");
+
+    // The slow miss at the head of the wait queue must outlast the eight pixels behind it.
+    set_traffic(0, 0, 100, 30, 50, 100, 0);
+    run_counted("release");
+    set_traffic(10, 1, 85, 30, 60, 80, 10);
+    run_counted("release");
   endtask
 
   // park_records: parked pixels with equal offsets in different classes, clamped edges

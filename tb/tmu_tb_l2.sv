@@ -33,6 +33,7 @@ module tmu_tb_l2 (
   } request_t;
 
   request_t pending[$];
+  int       line_requests [logic [39:0]];
   int unsigned random_state = 32'h1234_5678;
   int  cycle = 0;
   int  errors = 0;
@@ -122,6 +123,10 @@ module tmu_tb_l2 (
         request.due = cycle + 1 + random_range(latency_min, latency_max);
         pending.push_back(request);
         requests++;
+        if (line_requests.exists(l2_req_data))
+          line_requests[l2_req_data]++;
+        else
+          line_requests[l2_req_data] = 1;
         if (pending.size() > max_outstanding)
           max_outstanding = pending.size();
         if (pending.size() > MAX_OUTSTANDING)
