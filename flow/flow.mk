@@ -1,0 +1,101 @@
+# Implementation stages of tmu through OpenROAD-flow-scripts
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK := $(FLOW_ROOT)/build/flow
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/tmu/base
+FLOW_THREADS ?= 8
+
+# The platform sets DONT_USE_CELLS itself, so it is given on the command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = MAKEFLAGS= $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  $(FLOW_ARGS)
+
+# Inputs by stage
+FLOW_RTL := $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+FLOW_SYNTH_INPUTS := $(FLOW_RTL) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/synth.tcl
+FLOW_SDC_INPUTS := $(FLOW_ROOT)/constraints/tmu.sdc
+FLOW_FLOORPLAN_INPUTS := $(FLOW_ROOT)/flow/layout.mk $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/macro_place.tcl \
+  $(FLOW_ROOT)/flow/pdn.tcl $(FLOW_ROOT)/flow/set_rc.tcl
+FLOW_PLACE_INPUTS := $(FLOW_ROOT)/flow/pins.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl
+FLOW_CTS_INPUTS := $(FLOW_ROOT)/flow/pre_cts.tcl $(FLOW_ROOT)/flow/post_cts.tcl
+FLOW_ROUTE_INPUTS :=
+FLOW_FINAL_INPUTS :=
+
+.PHONY: synth floorplan place gplace cts route final outline floorplan-check flow-clean flow-hash-force
+
+# Content stamps
+# A stage reruns when the content of its inputs changes, or when an earlier
+# stage reran; dates of the sources are not looked at. Each stamp holds a hash
+# of its stage's inputs and is rewritten only when that hash changes.
+$(FLOW_STAMPS)/%.hash: flow-hash-force
+	@mkdir -p $(FLOW_STAMPS)
+	@cat /dev/null $(FLOW_$(shell echo $* | tr a-z A-Z)_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
+
+flow-hash-force:
+
+# Stages
+# The netlist does not depend on the SDC, so a change of constraints redoes
+# only the step that joins them to the netlist, and the stages after it.
+synth: $(FLOW_STAMPS)/sdc.done
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
+	rm -f $(FLOW_RESULTS)/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys
+	touch $@
+
+$(FLOW_STAMPS)/sdc.done: $(FLOW_STAMPS)/synth.done $(FLOW_STAMPS)/sdc.hash
+	cp $(FLOW_ROOT)/constraints/tmu.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	touch $@
+
+floorplan: $(FLOW_STAMPS)/floorplan.done
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/sdc.done $(FLOW_STAMPS)/floorplan.hash
+	$(ORFS) do-floorplan
+	touch $@
+
+# Global placement only, as far as CI takes the flow
+gplace: $(FLOW_STAMPS)/gplace.done
+$(FLOW_STAMPS)/gplace.done: $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/place.hash
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+place: $(FLOW_STAMPS)/place.done
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/gplace.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+cts: $(FLOW_STAMPS)/cts.done
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/place.done $(FLOW_STAMPS)/cts.hash
+	$(ORFS) do-cts
+	touch $@
+
+route: $(FLOW_STAMPS)/route.done
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/route.hash
+	$(ORFS) do-route
+	touch $@
+
+final: $(FLOW_STAMPS)/final.done
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/final.hash
+	$(ORFS) do-finish
+	touch $@
+
+# Outline from the synthesized netlist
+outline: $(FLOW_STAMPS)/sdc.done
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/outline.tcl RUN_LOG_NAME_STEM=outline
+
+# Floorplan and scan targets, on the placed database or on another one
+# (FLOORPLAN_CHECK_DB, such as the global placement that CI stops at)
+FLOORPLAN_CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
+floorplan-check: $(FLOW_STAMPS)/$(if $(filter %/3_place.odb,$(FLOORPLAN_CHECK_DB)),place,gplace).done
+	CHECK_ODB=$(FLOORPLAN_CHECK_DB) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb \
+	  openroad -exit -no_init -threads 1 $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_STAMPS)

@@ -1,0 +1,29 @@
+# OpenROAD-flow-scripts settings for the layout stages of tmu
+
+# Floorplan
+# Core 189.702 x 126.36 um (3513 sites x 468 rows), 53% used after the
+# scan swap, from flow/outline.tcl on the current netlist; die margin 1.08 um.
+export DIE_AREA ?= 0 0 191.862 128.52
+export CORE_AREA ?= 1.08 1.08 190.782 127.44
+export POST_FLOORPLAN_TCL = $(TMU_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TMU_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TMU_FLOW)/pdn.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(TMU_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TMU_FLOW)/scan_stitch.tcl
+export PLACE_DENSITY = 0.58
+export LAYER_PARASITICS_FILE = $(TMU_FLOW)/set_rc.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TMU_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TMU_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
