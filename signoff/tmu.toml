@@ -16,6 +16,16 @@ sdc = ["constraints/tmu.sdc"]
 name = "shift"
 sdc = ["constraints/tmu.sdc"]
 
+# Ports that the specification gives no budget (scan, resets, clocks), and
+# drivers and loads for all: a BUFx4 drives each input and 10 fF loads each
+# output, as the interface specification states
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # Memories: the kit's macros, with own models where the kit ships none that
 # matches its LEF
 [[macro]]

@@ -1,0 +1,51 @@
+#!/bin/bash
+# Function checks, the flow through global placement, constraints and taps on
+# the placed database, and the floorplan and scan targets. Each step is
+# counted; the last line gives the totals.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "== $name: FAIL"
+  fi
+}
+
+# signoff prints SIGNOFF PARTIAL (exit 0) when every check it ran passed or is pending
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" 2>&1 | tee "$log"
+  test "${PIPESTATUS[0]}" -eq 0 && grep -q "^SIGNOFF PARTIAL" "$log" && ! grep -q "^FAIL\|^ERROR" "$log"
+}
+
+mkdir -p build/ci
+placed=build/flow/results/asap7/tmu/base/3_3_place_gp.odb
+
+step "function: lock, design, bench, mutants" \
+  signoff_step build/ci/function.log signoff/tmu.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 8
+step "flow through global placement" \
+  make gplace FLOW_THREADS=8
+step "constraints and taps on the placed database" \
+  signoff_step build/ci/early.log signoff/tmu.toml --early "$placed" -j 8
+step "floorplan and scan targets" \
+  make floorplan-check FLOORPLAN_CHECK_DB="$placed"
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+test "$failed" -eq 0
