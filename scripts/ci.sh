@@ -34,8 +34,8 @@ signoff_step() {
 mkdir -p build/ci
 placed=build/flow/results/asap7/tmu/base/3_3_place_gp.odb
 
-step "function: lock, design, bench, mutants" \
-  signoff_step build/ci/function.log signoff/tmu.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 8
+step "function: lock, design, bench, coverage, mutants" \
+  signoff_step build/ci/function.log signoff/tmu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
 step "flow through global placement" \
   make gplace FLOW_THREADS=8
 step "constraints and taps on the placed database" \

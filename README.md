@@ -37,7 +37,7 @@ Icarus, KLayout and Python 3. `make model` also needs rumur (Debian package `rum
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: lock, design, bench and mutants; the flow through global placement; constraints and taps on the placed database; floorplan and scan targets |
+| `make test` | the CI test: lock, design, bench, coverage and mutants; the flow through global placement; constraints and taps on the placed database; floorplan and scan targets |
 | `make sim` | every bench run on the RTL |
 | `make unit` | unit benches and the model's own tests |
 | `make model` | Murphi models (outside CI) |
