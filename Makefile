@@ -3,7 +3,7 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF_CONFIG := signoff/tmu.toml
 
-.PHONY: all test ci model sim unit signoff views clean
+.PHONY: all test ci model sim unit signoff views clean image
 
 all: place
 
@@ -32,3 +32,10 @@ unit:
 
 clean: flow-clean
 	rm -rf build/signoff build/bench build/protocol
+
+# Layout picture for the README, from the placed database unless LAYOUT_ODB is given
+LAYOUT_ODB ?= build/flow/results/asap7/tmu/base/3_place.odb
+image:
+	mkdir -p build/image
+	LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_BOXES=build/image/boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_image.py build/image/boxes.txt doc/images/tmu_placed.png

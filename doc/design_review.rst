@@ -6,7 +6,9 @@ Before design work the plan was reviewed against the requirements, and every fau
 with a concrete failing case. The plan was then fixed, and a second pass over the fixed plan found three
 more faults (SR-1 to SR-3). Each row names the test or run that covers it. Tests are testbench runs
 selected with ``+test=NAME``, and ``make model`` runs the protocol models described in the Lapua-TMU
-specification (Protocol models).
+specification (Protocol models). The status gives the outcome of the last run of each. Every
+testbench run named below passed on the current RTL in one sign-off run of the bench, coverage and
+mutants checks, whose results are in the specification (Verification).
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,8 @@ specification (Protocol models).
        it back into its own register.
      - ``+test=victim_reuse``, ``+test=set_full_hold``, and ``make model``: ``allocate.m`` and
        ``messages.m`` pass, and ``allocate.m`` without the patch, or without its write-back, fails
-     - fixed in plan, checked in the models; test pending
+     - covered: ``victim_reuse`` and ``set_full_hold`` pass, the models pass, and the assertion
+       holds in every run
    * - DR-2
      - high
      - A pixel held because one class had no free way kept adding references in its other classes
@@ -35,14 +38,15 @@ specification (Protocol models).
      - A commit bit per class. A committed class does nothing more while the pixel is held.
      - ``+test=set_full_hold``, ``+test=misses_backpressure``, and ``make model``: ``allocate.m`` and
        ``messages.m`` pass, and ``allocate.m`` without commit bits fails
-     - fixed in plan, checked in the models; test pending
+     - covered: ``set_full_hold`` and ``misses_backpressure`` pass, the models pass, and the count
+       assertions hold in every run
    * - DR-3
      - high
      - The 13-bit parked record did not say which class held the footprint's first block. Texels (5,1)
        and (1,1) gave equal records, so a replay read the wrong line and a count leaked.
      - The record carries the first block's class (see SR-1 for its final form).
      - ``+test=park_records``
-     - fixed in plan; test pending
+     - covered: ``park_records`` passes
    * - DR-4
      - high
      - A state write that stopped ``pix_in_ready`` after beat 1 of a quad kept that quad from ever
@@ -50,15 +54,16 @@ specification (Protocol models).
      - A waiting state write holds only the admission of new quads. Beats of a started quad are
        always taken.
      - ``+test=csr_during_traffic``
-     - fixed in plan; test pending
+     - covered: ``csr_during_traffic`` passes
    * - DR-5
      - high
      - After idle, beat 0 arrived at the edge that opened the input register's root gate and was lost.
        A unit reset flop behind its own closed gate never reset the unit.
      - The input register, beat counter, admission logic, L2 return register, synchronizers and reset
        flops are on the ungated branch, and every root gate's enable includes reset.
-     - ``+test=idle_wake`` and gate-level simulation
-     - fixed in plan; test pending
+     - ``+test=idle_wake``, gate-level simulation and the four-state reset simulation
+     - bench part covered: ``idle_wake`` passes. Gate-level simulation and the four-state reset
+       simulation are not run yet
    * - DR-6
      - high
      - A register-port reset during a write that waited for the drain left the core holding the write.
@@ -67,7 +72,7 @@ specification (Protocol models).
      - The core latches an access in the first cycle it sees the request, acknowledges only while the
        request is high and cancels an access whose request falls first.
      - ``+test=csr_resets``
-     - fixed in plan; test pending
+     - covered: ``csr_resets`` passes
    * - DR-7
      - medium
      - A core reset in the two ``clk_csr`` cycles before ``csr_ack`` rose cleared the read data while
@@ -75,15 +80,16 @@ specification (Protocol models).
      - The read-data register has no reset and loads only on a performed read. The interface states
        which acknowledges complete during a reset.
      - ``+test=csr_resets``
-     - fixed in plan; test pending
+     - covered: ``csr_resets`` passes
    * - DR-8
      - medium
      - With pixels 0 and 1 in one reorder-buffer word, pixel 1 was written in the cycle that word was
        read for pixel 0.
      - Pixels 0 and 2, and 1 and 3, share a word. The hit latency is counted to the cycle on the port
-       (22).
+       (23 in the RTL).
      - register-file same-address assertion, ``+test=workload`` latency figure
-     - fixed in plan; test pending
+     - covered: the assertion holds in every run, and ``workload`` passes with
+       ``max_hit_latency_cycles`` = 23 against 24
    * - DR-9
      - high
      - The 256x32 and both register files have their pins on the long edge, and two facing pairs of
@@ -91,13 +97,15 @@ specification (Protocol models).
      - Pin edges corrected. The second-cache banks take x 92 to 146 in two mirrored pairs, each with
        its own channel.
      - floorplan check script (``scripts/check_floorplan.tcl``) in CI
-     - fixed in plan; test pending
+     - covered: the script passes on the placed database (macros inside the core without overlap,
+       pin edges and channels of at least 10 um)
    * - DR-10
      - medium
      - Utilization taken before the scan swap grows by about 3 points at the swap, to about 56%.
      - Utilization is counted on the netlist after the scan swap.
      - floorplan check script (``scripts/check_floorplan.tcl``) in CI
-     - fixed in plan; test pending
+     - covered: the script passes, 53.26% at the floorplan after the scan swap (11,018 scan flops,
+       none plain)
    * - DR-11
      - medium
      - At ``TEXELS_PER_CLOCK`` = 2 the second tags are reached at cycle 13 and the output at 24, both
@@ -105,7 +113,8 @@ specification (Protocol models).
      - A bypass to the output register is named for the case that 2 ships. The shipped value is 4, so
        it is not needed.
      - ``+test=workload`` latency figure at 4
-     - fixed in plan; test pending
+     - closed: 4 ships, ``workload`` measures 23 of 24 cycles, and no bypass is needed. The allocate
+       loop is in cycle 13, on its bound. At 2 the RTL would put it in cycle 14 and the output in 25
    * - SR-1
      - high
      - With clamp and x0 = x1 in a block's last column, the record's offset looked like a footprint
@@ -113,7 +122,7 @@ specification (Protocol models).
      - The parked record is 16 bits, with one bit for a second block column and one for a second block
        row.
      - ``+test=park_records``
-     - fixed in plan; test pending
+     - covered: ``park_records`` passes
    * - SR-2
      - high
      - Matrix entries of 4.5 with du = dv near 1 give an offset near 8.9, and env s = 0.5 then leaves
@@ -121,7 +130,7 @@ specification (Protocol models).
      - The shifted coordinates are carried as S5.20.
      - ``+test=random_state`` (matrix entries up to +-8, both wrap modes) and the reference model's
        own test
-     - fixed in plan; test pending
+     - covered: ``random_state`` and the model's own test pass
    * - SR-3
      - medium
      - After a core reset dropped an acknowledge, the ``clk_csr`` side still held its request, so the
@@ -129,4 +138,4 @@ specification (Protocol models).
      - The ``clk_csr`` side withdraws its request once the core acknowledges, and holds ``csr_ack``
        until ``csr_req`` is low and the synchronized acknowledge is low.
      - ``+test=csr_resets``
-     - fixed in plan; test pending
+     - covered: ``csr_resets`` passes

@@ -227,7 +227,7 @@ Results leave in the order their beats arrived, four a quad. A result is compute
 model's ``shade()`` does from the texture state that applied to its quad and the texture memory. With
 every fetch hitting and ``pix_out_ready`` high, the block takes and returns one pixel a clock at
 ``TEXELS_PER_CLOCK`` = 4, and a result appears on ``pix_out`` at most 24 cycles after its beat was taken
-(22 in the plan).
+(23 in this design).
 
 
 Texture memory

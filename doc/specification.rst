@@ -63,8 +63,8 @@ Pixels can leave ``tmu_fetch1`` out of arrival order, because parked pixels repl
 Pipeline
 --------
 
-The hit path below counts cycles from the edge at which ``pix_in`` accepts the beat (cycle 0). A unit
-loads its output register at the end of its last cycle.
+The hit path below counts cycles from the edge at which ``pix_in`` accepts the beat, which ends cycle 0.
+Cycle n ends at edge n, and a unit loads its output register at the end of its last cycle.
 
 .. list-table::
    :header-rows: 1
@@ -76,61 +76,79 @@ loads its output register at the end of its last cycle.
    * - 0
      - ``tmu_pix_in``
      - input register
-   * - 1-2
+   * - 1
      - ``tmu_addr1``
-     - bump texel coordinates
-   * - 3
+     - bump texel coordinates, repeat or clamp
+   * - 2
      - ``tmu_fetch1``
      - first-cache tag compare
+   * - 3
+     - ``tmu_fetch1``
+     - hit vector patch, counts, hit or park decision, bank address
    * - 4
      - ``tmu_fetch1``
-     - hit vector patch, counts, hit or park decision, bank address registered
-   * - 5
-     - ``tmu_fetch1``
      - bank read and bank-to-lane crossbar
-   * - 6-7
+   * - 5-6
      - ``tmu_bump``
-     - bump filter
-   * - 8-9
+     - bump filter, rows blended along s and resolved
+   * - 7
      - ``tmu_bump``
-     - transform and luminance, environment coordinates updated
+     - blend along t
+   * - 8
+     - ``tmu_bump``
+     - matrix and luminance products
+   * - 9
+     - ``tmu_bump``
+     - rounding, environment coordinates updated, luminance clamped
    * - 10-11
      - ``tmu_addr2``
-     - environment texel coordinates, hit vectors against the second-cache tag flops
+     - environment texel coordinates, repeat or clamp
    * - 12
      - ``tmu_fetch2``
-     - allocate loop (bound 13)
+     - hit vectors from the second-cache tag flops, taken from the ``tmu_addr2`` output register
    * - 13
      - ``tmu_fetch2``
-     - wait-queue bypass, bank address
+     - allocate loop (bound 13)
    * - 14
      - ``tmu_fetch2``
+     - wait-queue bypass, bank address
+   * - 15
+     - ``tmu_fetch2``
      - bank read and crossbar
-   * - 15-16
+   * - 16-17
      - ``tmu_env``
      - environment filter
-   * - 17-18
+   * - 18
      - ``tmu_env``
-     - luminance apply, rounding, saturation
+     - color products with the luminance
    * - 19
+     - ``tmu_env``
+     - resolve, rounding, saturation
+   * - 20
      - ``tmu_rob``
      - reorder-buffer write
-   * - 20-21
+   * - 21-22
      - ``tmu_rob``
-     - reorder-buffer read, output register
-   * - 22
+     - reorder-buffer read, output queue
+   * - 23
      - port
      - result on ``pix_out`` (bound 24)
 
-The requirements bound a hit at 13 cycles to the second cache's allocate stage and 24 to the output. A
-unit may finish in fewer cycles than its slot but never in more.
+The requirements bound a hit at 13 cycles to the second cache's allocate stage and 24 to the output.
+The allocate loop sits on its bound and the output one cycle inside. A unit may finish in fewer cycles
+than its slot but never in more. The testbench counts the edges from the one that takes a beat on
+``pix_in`` to the one that takes its result on ``pix_out``, so a result on the port in cycle 23
+counts 23. The workload run measures ``max_hit_latency_cycles`` = 23 and ``hit_pixels_per_kcycle`` =
+1000.
 
-``TEXELS_PER_CLOCK`` (T) is the number of texels each filter processes a clock. A filter takes
-ceil(4/T) clocks for a pixel and accepts a pixel every ceil(4/T) cycles. At 4 the block takes one pixel
-a clock. At 2 or 3 each filter takes one more cycle, which moves the allocate loop to cycle 13 and the
-output to 24, both on their bounds, and halves the throughput. The bypass that recovers those two
-cycles (the next pixel in quad order goes from luminance apply straight to the output register while it
-is still written to the reorder buffer) is only needed if 2 ships.
+``TEXELS_PER_CLOCK`` (T) is the number of texels each filter processes a clock. At 4 each filter
+blends both rows in one stage and the block takes one pixel a clock. At 2 or 3 one row blender serves
+both rows on consecutive cycles, so a filter accepts a pixel every other cycle and has one more stage.
+The allocate loop would then fall in cycle 14 and the output in cycle 25, both past their bounds, and
+the throughput would halve. The bypass once planned for that case (the next pixel in quad order goes
+from luminance apply straight to the output register) shortens only the path to the output, not the
+one to the allocate loop. The pipeline as built therefore meets both bounds only at 4, which is the
+value that ships (see `Sizing`_).
 
 
 Arithmetic
@@ -208,6 +226,24 @@ An environment texel holds R, G, B and A in bits 7:0, 15:8, 23:16 and 31:24.
 Since lum never exceeds 1.0 the RGB result cannot pass 255, and the saturation is kept only as a
 safeguard. An uncovered pixel returns 0, makes no fetch and never parks, but keeps its place in its quad.
 
+Filters in the RTL
+------------------
+
+Both filters are built as two passes of lerps, which give exactly the weighted sums above. Each row is
+blended along s and the two rows are then blended along t:
+
+.. code-block:: text
+
+   row0 = T00 * 256 + (T10 - T00) * f
+   row1 = T01 * 256 + (T11 - T01) * f
+   F    = row0 * 256 + (row1 - row0) * g
+
+Expanding ``row0 * (256 - g) + row1 * g`` gives ``sum(w * T)`` term for term, so only the order of the
+additions changes. The partial products of each pass are compressed to a carry-save pair in one stage
+and added at the start of the next, where the add is merged with the next operation. ``tmu_env`` folds
+the luminance into the t blend (``row0 * 256 * lum + (row1 - row0) * (g * lum)``), which is again the
+same integer. The formulas above stay the reference, and the model follows them alone.
+
 
 First cache
 ===========
@@ -221,8 +257,9 @@ lookup a pixel, and the tags are split by class.
 The first cache holds 16 lines, four per class, with slot ``{class, line}``, tag ``{by[8:1], bx[8:1]}``, in
 four ``fakeram7_64x28`` banks (du, dv, L in 24 of the 28 bits). Tags, filled bits and counts are flops.
 Each line has an 8-bit reference count. A pixel takes a reference on a line at the allocate stage
-(cycle 4) and gives it back when its bank read is issued, and a line is never chosen as a victim while
-its count is nonzero. Among lines whose count is zero the victim choice is free.
+(cycle 3) and gives it back in the cycle after its bank read is issued, and a line is never chosen as
+a victim while its count is nonzero. The victim is the line after the one the class took last (by hit
+or allocation) if that line is free, and otherwise the lowest free line of the class.
 
 A pixel references only the blocks its footprint uses. When clamp gives ``x0 == x1`` the
 footprint stays in one block column, and T10 and T11 can read any word because their weight is zero.
@@ -230,13 +267,13 @@ footprint stays in one block column, and T10 and T11 can read any word because t
 Allocation
 ----------
 
-Tags are compared in cycle 3 and the allocate stage decides in cycle 4. Each class that the footprint
+Tags are compared in cycle 2 and the allocate stage decides in cycle 3. Each class that the footprint
 uses takes its hit line or allocates a free line as victim, and then sets its commit bit. An allocation
-writes the tag, clears the filled bit and queues a request for ``tmu_l2``. The request queue has an
-entry for each of the 16 lines, so an allocation always finds room for its request. The pixel moves on
-when all four commit bits are set. The hit-vector patch, the commit bits and the count update follow
-`Cache protocol`_, which keeps two lines of one class from ever holding the same block and keeps a held
-pixel from counting the same line twice.
+writes the tag, clears the filled bit and queues a request for ``tmu_l2``. The request queue has 16
+entries, one for each line, and a line waits for at most one request, so the queue never fills and an
+allocation never waits for room. The pixel moves on when all four commit bits are set. The hit-vector
+patch, the commit bits and the count update follow `Cache protocol`_, which keeps two lines of one class
+from ever holding the same block and keeps a held pixel from counting the same line twice.
 
 Parking and replay
 ------------------
@@ -284,8 +321,9 @@ x1 = 0, has an offset of 3 and still stays in one block. At replay the second te
 ``(x0 + 1) & 3``, in the next block column when the bit is set and in the first block otherwise. The
 same holds for y.
 
-Parked pixels replay oldest first, each once all of its lines are filled. A replay takes the bank read
-ahead of a new pixel. A parked pixel's lines stay resident until its replay reads them, because its
+Parked pixels replay strictly oldest first. The oldest parked pixel replays once all of its lines are
+filled, and a younger one waits behind it even when its own lines are ready. A replay takes the bank
+read ahead of a new pixel. A parked pixel's lines stay resident until its replay reads them, because its
 references keep their counts above zero.
 
 
@@ -299,12 +337,15 @@ reference count per way and pseudo-LRU bits per set.
 Allocate loop
 -------------
 
-This loop sets the clock. For one set of one class it does in cycle 12:
+This loop sets the clock. For one set of one class it does in cycle 13:
 
 #. choose the hit way from the patched hit vector, otherwise the victim among the free ways
-#. add the take to that way's count and subtract the release of the pixel whose bank read is issued
-   this cycle, which can be the same way
+#. add the take to that way's count and subtract the release registered from the bank read issued in
+   the previous cycle, which can name the same way
 #. update the pseudo-LRU bits and write everything back
+
+Each count keeps registered zero and one flags beside it, so the free test of a way is a single gate,
+and both outcomes of every count are formed before the take is known.
 
 The next pixel in the same set reads the updated flops one cycle later. Each class has a two-entry
 queue for its miss requests. A class that misses waits while its set has no free way or its request
@@ -316,10 +357,10 @@ Wait queue
 
 A second-cache miss does not park. The pixel enters an eight-entry wait queue, which is served in order
 from its head, and the head reads the banks once all of its lines are filled. A pixel that finds the
-queue empty and every line it uses filled bypasses the queue in cycle 13, and every other pixel joins
-the queue tail. One bank read is issued a cycle, the head's when its lines are all filled and
-otherwise the bypass pixel's. A pixel releases its references in the cycle that issues its bank
-address.
+queue empty and every line it uses filled bypasses the queue in cycle 14, and every other pixel joins
+the queue tail. One bank read is issued a cycle, the head's when its lines are all filled, and the
+bypass pixel's only when the queue is empty. A pixel's references are released from a register in the
+cycle after its bank address is issued, which keeps the read decision out of the allocate loop.
 
 
 Fills and the L2 port
@@ -347,13 +388,13 @@ Both caches count the pixels that reference a line, hold a pixel in the allocate
 class it uses has committed, and read a line only after its fill. The rules in this section were fixed
 with the protocol models (`Protocol models`_), and each one closes a case in which a line is counted
 twice, held by two ways or read with the wrong block. They apply alike to the first cache's allocate
-stage (cycle 4) and the second cache's (cycle 12). A "way" below is a line of a class in the first
-cache.
+stage (cycle 3) and the second cache's (cycle 13), except where `Counts and victims`_ says otherwise.
+A "way" below is a line of a class in the first cache.
 
 Hit vectors
 -----------
 
-The tag stage (cycle 3 or 11) computes each class's hit vector from the tag and valid flops as they
+The tag stage (cycle 2 or 12) computes each class's hit vector from the tag and valid flops as they
 stand at the start of the cycle, that is, before the allocation that the allocate stage makes in the
 same cycle. The vector is loaded into the allocate stage's hit-vector register.
 
@@ -387,27 +428,53 @@ that its other classes already took again in every held cycle, until a count wra
 Counts and victims
 ------------------
 
-A pixel releases its references in the cycle that issues its bank address, never earlier. Only one bank
-read is issued a cycle (a replay or a new pixel in the first cache, the wait-queue head or the bypass
-pixel in the second), so each class sees at most one release a cycle.
+Only one bank read is issued a cycle (a replay or a new pixel in the first cache, the wait-queue head
+or the bypass pixel in the second), so each class sees at most one release a cycle. Each count is
+updated once a cycle to count + take - release, where take and release are 0 or 1 and can name the
+same way. Both caches release a read's references from a register, one cycle after the read is
+issued, and they differ in how soon a released way can be taken again:
 
-The release is applied before the zero test. A way is free when its count is zero, or when its count is
-one and this cycle's release names it. Each count is updated once a cycle to count + take - release,
-where take and release are 0 or 1 and can name the same way (a hit on the released way, or that way
-taken as the victim).
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
 
-In the second cache the pseudo-LRU bits choose the victim among the free ways, so it is the
-pseudo-LRU way when that way is free and another free way otherwise. The first cache may take any free
-line. A way that waits for its fill is never free, because the pixel that caused its request holds a
-reference until its own bank read.
+   * - rule
+     - first cache
+     - second cache
+   * - release
+     - in the cycle after the bank read is issued
+     - in the cycle after the bank read is issued
+   * - free for a victim
+     - count already zero, this cycle's release not applied first
+     - count zero, or count one and this cycle's release names the way
+   * - earliest new take of a way whose last reader issued its read in cycle t
+     - t + 2
+     - t + 1
+   * - victim among the free ways
+     - the line after the one the class took last (by hit or allocation), else the lowest free line
+     - the pseudo-LRU way, else another free way
+   * - replay or wait order
+     - parked pixels strictly oldest first
+     - wait queue in order from its head
 
-A way released and taken again in cycle t has its old block read from the banks in cycle t + 1. The new
-block's request must first pass the cache's request queue, the L2 port and the return register, so its
-fill is always written later than that read.
+The protocol models were checked with the eager release that the plan first gave, in which a pixel
+releases in the cycle that issues its bank address and the release is applied before the zero test.
+Both caches in the RTL are more conservative than that. A later release only keeps a count above zero
+for longer, so a way never becomes free earlier than in the models, and we expect every ownership and
+data property to hold for that reason. The release still comes one cycle later in every state, so it
+adds no wait that the models did not have, only one or two cycles more before a held pixel finds a
+free way, and in the second cache one more reference in a count (see below). This is an argument and
+not a check, since the models were not run again with the later release.
 
-Second-cache references are held only by the wait queue and by the allocate and bypass stages, since a
-pixel in its bank-read cycle has already released. A count therefore never exceeds the queue depth plus
-two, 10 of the 15 that its 4 bits can hold.
+A way that waits for its fill is never free, because the pixel that caused its request holds a
+reference until the cycle after its own bank read. A released way is taken again at the earliest in
+the cycle after its last read was issued, so that read has already been made. The new block's request
+must first pass the cache's request queue, the L2 port and the return register, so its fill is always
+written well after the read.
+
+Second-cache references are held by the wait queue, the allocate and bypass stages, and the pixel
+whose release is still in its register. A count therefore never exceeds the queue depth plus three, 11
+of the 15 that its 4 bits can hold.
 
 Fills, reads and invalidation
 -----------------------------
@@ -419,11 +486,11 @@ filled therefore parks in the first cache or joins the wait queue in the second.
 its line valid, not filled and holding the requested tag.
 
 Invalidation (a write to a texture's base or format) happens only with no quad in flight. Every L2
-request has a pixel that holds a reference to its line until that pixel's bank read, so at that point
-every count is zero and no fill is outstanding.
+request has a pixel that holds a reference to its line until the cycle after that pixel's bank read,
+so at that point every count is zero and no fill is outstanding.
 
 The replay order of parked pixels is free. The model lets any parked pixel whose lines are all filled
-replay, and oldest first, which the first cache uses, is one such order.
+replay, and strictly oldest first, which the first cache uses, is one such order.
 
 Protocol models
 ---------------
@@ -471,9 +538,8 @@ The models contain no coordinates, bank words, fill beats, parked records, coord
 robin or back-pressure on ``pix_out``. ``allocate.m`` has one set a class and leaves out the first
 cache, whose allocate stage follows the same rules. Its fills may come after any number of clocks, but
 the model cannot land a released way's new fill before the old block is read, which is the case
-argued above. A
-message model with two classes of two lines in both caches passed 16.8 million states without error
-but did not finish in five minutes, so it is run in the two smaller shapes.
+argued above. A message model with two classes of two lines in both caches passed 16.8 million states
+without error but did not finish in five minutes, so it is run in the two smaller shapes.
 
 ``make model`` builds each model with ``-O2 -mcx16``, runs it with a five-minute limit and passes only
 when the verifier reports no error. It also builds four broken variants, each of which must fail with
@@ -551,12 +617,14 @@ assertion below is aimed at the same case in both caches. The assertions are in 
 
 Every cover of the passing models is reached, among them a hit and a release on one way in one clock,
 a victim freed by that clock's release, a hit on the way allocated in the previous clock, a pixel held
-two clocks after a patch, a count at its bound and an invalidation. The runs aimed at the first three
-are ``workload`` (back-to-back hits on one line), ``set_full_hold`` (a held pixel takes the way that
-the read of its cycle frees) and ``victim_reuse`` (consecutive misses on one block). The fourth is the
-trace of the missing write-back above, and ``csr_during_traffic`` invalidates after the drain. No run
-is aimed at a count at its bound, and no cover in the RTL or the testbench yet shows that a run
-reaches its case.
+two clocks after a patch, a count at its bound and an invalidation. In the RTL the release comes a
+cycle later, so the first two become a hit and a release on one way in one cycle, and a victim freed by
+the release registered from the previous cycle's read. The runs aimed at the first three are
+``workload`` (back-to-back hits on one line), ``set_full_hold`` (its ``release`` segment, in which a
+new block must take the way that waiting pixels free) and ``victim_reuse`` (consecutive misses on one
+block). The fourth is the trace of the missing write-back above, and ``csr_during_traffic``
+invalidates after the drain. No run is aimed at a count at its bound, and no cover in the RTL or the
+testbench yet shows that a run reaches its case.
 
 
 Memories
@@ -621,7 +689,7 @@ Clocks
    * - ``clk_csr``
      - 4.0 ns
      - 5.0 ns
-     - register-port side of the crossing (about 60 flops), chain 7
+     - register-port side of the crossing (54 flops), chain 7
 
 The two clocks are asynchronous. Every signal that crosses between them goes through a two-flop
 synchronizer (``tmu_sync``, ``tmu_reset_sync``) or is held stable under a synchronized level:
@@ -654,6 +722,29 @@ The held fields are stable for at least two ``clk`` periods before the core latc
 data for at least two ``clk_csr`` periods before ``csr_ack`` rises. Their paths are therefore
 constrained by a maximum delay of one period of the receiving clock instead of a false path, which
 keeps them short without tying the clocks together.
+
+State writes and local copies
+-----------------------------
+
+The units read the texture state from the register file in the core domain (``tmu_csr_core``), and
+a state write is performed only with no quad in flight. ``tmu_addr1`` is the one exception. It keeps
+its own registered copies of the bump map's log2 width, log2 height and clamp bits (one set for the
+shifters and one for the wrap logic), which keeps the long route from the register file off its
+one-cycle path. The copies load on every edge and lag the register file by one cycle.
+
+This is correct because a new pixel reaches ``tmu_addr1`` at least two edges after a state write is
+performed. Say the write loads its register at edge W:
+
+* ``admit_hold`` falls at the same edge W. The write was performed only after ``admit_hold`` had been
+  high for a cycle, so ``pix_in_ready`` is low for a beat 0 up to edge W + 1.
+* ``pix_in_ready`` is a flop computed from ``admit_hold``, so it is first high after edge W + 1, and
+  the earliest new beat 0 is taken at edge W + 2 into the ``tmu_pix_in`` output register.
+* ``tmu_addr1`` works on that beat in the cycle after edge W + 2, and its copies hold the new value
+  from edge W + 1.
+
+That leaves one cycle of slack. Copies two registers deep in ``tmu_addr1`` would still be current for
+that pixel, and copies three deep would not. A unit further down the pipeline has more slack, by its
+own distance from ``tmu_addr1``.
 
 
 Resets
@@ -712,7 +803,12 @@ Work that arrives unannounced has no cycle of warning, so these stay on the unga
 
 * the ``pix_in`` input register (gated by its own handshake), beat counter, admission logic and
   quads-in-flight counter
-* the L2 return register (gated by its own handshake)
+* the L2 return register (gated by its own handshake) and the two L2 request registers
+* in every unit, the input skid's valid, ready and select flops and the first register that can take
+  a beat in the cycle it arrives, written with an enable (the ``tmu_addr1`` and ``tmu_addr2`` first
+  stages, the row stage of each filter, the ``tmu_fetch1`` skid and allocating stage, the
+  ``tmu_fetch2`` input buffer and allocate stage), because the root gate opens only in the cycle after
+  the beat is offered
 * every synchronizer, in both clock domains
 * every per-unit reset flop and root-gate enable flop
 * the ``clk_csr`` side of the crossing, which is not gated at all
@@ -721,10 +817,11 @@ Idle power
 ----------
 
 With no quad in flight and the clocks running, every root gate is closed. The idle power is then the
-clock tree up to the root gates, the few dozen flops on the ungated branch that stay clocked, and
-leakage. Against a full load in which some 7,500 flops are clocked every cycle, the switching part is
-a few percent. Leakage at 100 C is the open term and decides whether the
-ratio stays under the specification's 15%. The ratio is measured by the project's idle-power script
+clock tree up to the root gates, the flops on the ungated branch that have no enable of their own
+(reset, gate-enable and synchronizer flops, the per-byte skid selects and the local copies of the bump
+format), and leakage. Against a full load in which some 11,000 flops are clocked every cycle, the
+switching part is a few percent. Leakage at 100 C is the open term and decides whether the ratio stays
+under the specification's 15%. The ratio is measured by the project's idle-power script
 from the workload's activity, and until that run it is an estimate.
 
 
@@ -733,7 +830,7 @@ Scan
 
 Every flop is a scan flop. Synthesis maps to ``DFFHQNx1`` and a script swaps each for ``SDFHx1`` (0.0729
 um2 larger) before placement. Eight chains are stitched in placement order: chains 0 to 6 on ``clk``,
-about 1,070 flops each, and chain 7 on ``clk_csr``. Chain ends are the ``scan_in[7:0]`` and
+1,566 or 1,567 flops each, and chain 7 on ``clk_csr`` with 54. Chain ends are the ``scan_in[7:0]`` and
 ``scan_out[7:0]`` pins on the south edge. In the RTL ``scan_in`` is unread and ``scan_out`` is tied
 low, and the scan script connects them. In ``shift`` both clocks run at 5.0 ns with ``scan_en`` high,
 which also forces every clock gate open.
@@ -770,6 +867,10 @@ freeze. Data flows west to east and misses go north.
      - L2 request and return registers, with the return bus re-registered toward each bank group
    * - south centre
      - register file and crossing, clock and reset pins and synchronizers
+
+The coordinates are those of the plan's 170 um core. The floorplan scripts scale them with the core
+width that the flow sets from the netlist after the scan swap, which is 189.70 x 126.36 um for the
+netlist in `Sizing`_.
 
 Macros are placed in R0 or MY only, turning the pin edge toward their logic, with at least 10 um of
 channel at every pin edge for hold buffers. The floorplan script finds macros and pins by query, and a
@@ -907,10 +1008,11 @@ Derived sizes and margins
      - 32 quads x 2 words, two 32-bit pixels a word
    * - first-cache count
      - 8 bits
-     - 128 parked pixels plus up to 3 in cycles 3 to 5 give a bound of 131, above the 127 of 7 bits
+     - one reference a line from each of at most 128 pixels in flight, above the 127 of 7 bits
    * - second-cache count
      - 4 bits
-     - 8 waiting pixels plus the allocate and bypass stages give at most 10, above the 7 of 3 bits
+     - 8 waiting pixels, the allocate and bypass stages and one pending release give at most 11, above
+       the 7 of 3 bits
    * - first-cache bank
      - 64 words
      - 16 lines x 16 texels / 4 banks
@@ -951,11 +1053,15 @@ Derived sizes and margins
      - about 550 um2
      - about 7,500 flops x 0.0729 um2, near 3 points of utilization, counted in the 53%
 
-The area, flop count and timing figures above are estimates until the first synthesis.
+The area, flop count and timing figures above are the plan's estimates. The synthesized figures are
+given in `Sizing`_.
 
 
 Sizing
 ======
+
+``TEXELS_PER_CLOCK`` ships at 4. The figures below come from the synthesis and placement of the
+whole design at that value and from the testbench's workload run.
 
 .. list-table::
    :header-rows: 1
@@ -964,18 +1070,198 @@ Sizing
    * - item
      - planned
      - result
-   * - cell count after the scan swap
+   * - cells after synthesis
      - about 48,000
-     - not yet synthesized
+     - 73,717, with 6,051 buffers, 11,018 flops and 323 clock gates, 16% SLVT
+   * - standard cells after detailed placement
+     - about 48,000
+     - 75,485, tap cells included
+   * - flops
+     - about 7,500
+     - 11,018
    * - ``TEXELS_PER_CLOCK``
      - 4 (accepted 2 to 4)
-     - not yet chosen, the RTL default is 4
-   * - hit throughput at that value
+     - 4
+   * - hit throughput
      - 1,000 pixels a 1,000 cycles
-     - not yet measured
-   * - hit latency at that value
+     - 1,000 (``hit_pixels_per_kcycle``)
+   * - hit latency
      - 22 cycles
-     - not yet measured
+     - 23 cycles, bound 24 (``max_hit_latency_cycles``)
 
-At 2 the workload would give 500 pixels a 1,000 cycles, below the specification's throughput figure,
-so 4 is the value this plan is built for.
+The plan's estimate of about 48,000 cells was low for two reasons. The arithmetic is exact-width
+throughout, and ``tmu_bump`` and ``tmu_env`` alone are about 41,000 cells of the total (22,615 and
+18,825 in their own syntheses). The 128 x 16 parked-record array of the first cache is built from flops
+and takes about 6,500 cells with its write and read logic.
+
+A value of 2 would not bring the size back. From the unit syntheses of the first version of the two
+units, the single row blender saves roughly 4,000 cells (``tmu_bump`` 33,315 to 31,771, ``tmu_env``
+25,931 to 23,252), which still leaves the design near 70,000 cells. It would also halve the
+throughput to 500 pixels a 1,000 cycles, below the specification's one pixel a clock on hits (the
+sign-off goal is 1,000), and it puts the allocate loop and the output past their bounds (see
+`Pipeline`_). A workload run with the parameter set to 2 in a scratch copy of the top gave 500 pixels a
+1,000 cycles and a maximum hit latency of 34 cycles, because pixels offered one a clock queue in front
+of the bump filter. So 4 ships.
+
+The locked planned size in the sign-off limits is 96,000 cells, and the size check allows 1.5 times
+that, 144,000 cells. The synthesized 73,717 cells are about half of that limit, so the size check is not
+the limit that binds. Against the requirements' estimate of about 48,000 the count is 1.54 times as
+large, and the outline grows with it because utilization is held at 53%.
+
+
+Verification
+============
+
+The reference model (``model/tmu_model.py``) follows `Arithmetic`_ and nothing else. The top-level
+testbench (``tb/tmu_tb.sv``, with the L2 responder in ``tb/tmu_tb_l2.sv``) drives only the ports of
+``tmu`` and compares every result on ``pix_out`` with the model's value. Its inputs are the case files
+in ``tests/cases/``, one per run, which ``tests/gen_cases.py`` writes from the model together with the
+texture memory that the model read. A run is selected with ``+test=NAME`` and ends with ``BENCH PASS``
+or ``BENCH FAIL``.
+
+Besides the results, the testbench checks the port rules of the Lapua-TMU interface: a result offered
+on ``pix_out`` is held until taken, an L2 request is held while not ready, ``l2_rsp_ready`` is low in
+the cycle after each beat taken, no port handshake output is high from the cycle the reset has
+passed its synchronizer until it ends, each ready is high within eight cycles after ``rst_n`` rises, at
+most 16 lines are outstanding, and every register reads back as written. In seven runs (all but
+``idle_wake``, ``csr_resets``, ``resets``, ``random_state`` and ``registers``) a line must also not be
+requested again while its first request is outstanding. Each run varies the input gaps, the
+``pix_out`` back-pressure and the L2 latency and back-pressure. A watchdog fails a run that stops
+making progress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - Both caches are warmed with 128 quads on small maps, then four passes in which every fetch hits.
+       It measures ``hit_pixels_per_kcycle`` (1000) and ``max_hit_latency_cycles`` (23), and ends with
+       300 idle cycles with the unit enabled, which give the activity for the power figures.
+   * - ``victim_reuse``
+     - A new block followed by the victim's old block, and repeated misses on one block, in every class
+       of the first cache, every set of the second and both at once, with fast and slow L2. Its
+       ``recent`` segment fills a set with four misses and then misses between two uses of the most
+       recently used block, in every set of every class. That block must survive every miss, and the
+       testbench counts each line's L2 requests against the count that any correct cache makes (one
+       for every block).
+   * - ``set_full_hold``
+     - Every way of a set referenced while the same pixel's other classes hit and miss, held 30 to 60
+       cycles behind slow fills, in both caches. Its ``release`` segment holds three ways with three,
+       two and one waiting pixels behind a slow miss in another class, so a new block must take the
+       fourth way, and the fourth block, used again, waits until the waiting pixels free a way. Each
+       line's L2 requests are counted as in ``victim_reuse``.
+   * - ``park_records``
+     - Parked pixels with equal in-block offsets whose first blocks lie in different classes, such as
+       texels (5, 1) and (1, 1), and clamped 16-texel maps at columns 7 and 15 and the left edge, in both
+       caches.
+   * - ``csr_during_traffic``
+     - A state write that reaches the core at each of the four beat positions of a quad, and state
+       writes issued anywhere in a running all-hit stream. Every quad must use the old or the new state
+       whole, the write must be acknowledged while the stream is still being taken, and the register
+       reads back.
+   * - ``idle_wake``
+     - Quads after 50 to 300 idle cycles, and a quad right after a core reset, a register-port reset
+       and both.
+   * - ``csr_resets``
+     - ``rst_csr_n`` at its minimum length under a write that waits for the drain, then a read.
+       Requests withdrawn by ``rst_csr_n`` before their acknowledge. ``rst_n`` in each ``clk`` cycle of
+       a read's acknowledge window, and a read held across a core reset followed by two more.
+   * - ``resets``
+     - Each reset alone and both together at their minimum lengths in mid-traffic, with a beat and a
+       read in the first cycle after. Accesses raised during a core reset. A core reset in each ``clk``
+       cycle of a register transfer, and a register-port reset, alone and with a core reset, in each
+       ``clk_csr`` cycle.
+   * - ``random_state``
+     - Nine random states (sizes, wrap modes, matrices, luminance), four S5.20 extremes with full-scale
+       matrices and environment coordinates near +-8, and three segments of pixels chosen so that a
+       flip of any bit of any intermediate value changes some result. Slow random L2 and output
+       back-pressure.
+   * - ``seq_error``
+     - Quad IDs out of sequence, the sticky ``STATUS`` bit and its write-1 clear, the ID wrap at 32, a
+       clear racing a new error, and the quads-in-flight count with the output stopped.
+   * - ``misses_backpressure``
+     - Admission stops at 32 quads with the output stopped. 128 pixels park while the L2 returns
+       nothing. Every pixel misses in both caches while the output stops for long stretches.
+   * - ``registers``
+     - Reset values, the read-only ``ID``, unmapped addresses, ignored address bits, every bit of every
+       register, log2 sizes stored clamped, then traffic on the state written through the port.
+
+The RTL carries these assertions, and a run fails on any of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - module
+     - assertions
+   * - ``tmu_fetch1``
+     - no two valid lines of a class hold one tag, a victim never waits for its fill, a count never
+       wraps and an allocated line has no reference or pending release, a fill finds its line valid
+       and not filled, a replay reads only filled lines
+   * - ``tmu_fetch1_request``, ``tmu_fetch1_park``, ``tmu_fetch1_output``
+     - the request queue never overflows, a pixel is never parked twice, the output stage never
+       overflows
+   * - ``tmu_fetch2_class``
+     - no two valid ways of a set hold one tag, a victim is never waiting for its fill, a fill finds
+       its way waiting, at most one set is selected and at most one way hits
+   * - ``tmu_fetch2_set``
+     - a count never wraps up or down, and its zero and one flags match it
+   * - ``tmu_fetch2_queue``, ``tmu_fetch2``
+     - the wait queue never overflows or pops an unready head, ready is never high with the skid
+       full, a pixel taken into an empty input reaches the allocate stage in the next cycle, and
+       invalidation comes only when the cache is idle
+   * - ``tmu_regfile_128x64``, ``tmu_regfile_64x64``
+     - no read of a word written in the same cycle
+
+The sign-off command runs the 12 runs on the RTL together with coverage and mutants (``signoff run
+signoff/tmu.toml --only lock,design,bench,coverage,mutants``). One such run on the current RTL gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - check
+     - result
+     - bar
+   * - bench
+     - all 12 runs pass
+     - every run passes
+   * - coverage, lines
+     - 99.8% (1,326 of 1,328)
+     - 90%
+   * - coverage, branches
+     - 98.7% (531 of 538)
+     - 90%
+   * - mutants, all modules
+     - 29 of 30 caught
+     - 26 of 30
+   * - mutants, control logic
+     - 19 of 20 caught
+     - 14 of 20
+
+Coverage has no exclusions and no pragma that switches it off. What it does not reach is the logic
+that only a stalled ``tmu_env`` would use (its branches for a result that cannot be handed on, and the
+spare entry of the second cache's output stage), and the saturation in luminance apply, which cannot
+trigger because lum never exceeds 1.0. The reorder buffer never back-pressures, because every admitted
+quad already owns its two words, so ``tmu_env`` never stalls. The stall logic is kept so that every
+link follows the valid/ready protocol, and that includes the ready of the input skid of ``tmu_env``,
+which is never needed. An earlier draw of the mutants check left that ready stuck high as a survivor
+for this reason.
+
+Both survivors of the run above are terms of a root clock gate's enable, which decides only when the
+gate is open. In operation neither changes a result or a handshake, so no port can show them:
+
+* ``tmu_l2``, the ``c1_held`` term of the root-gate enable, stuck at 0. A first-cache request held in
+  ``tmu_l2`` always belongs to a pixel that is still in flight, so the quads-in-flight term keeps the
+  gate open whenever this term is set. The term is redundant in every state the design can reach, but
+  the proof from a start of zeros did not settle it in the time the check allows.
+* ``tmu_fetch1``, the ``busy`` term of the root-gate enable, stuck at 1. The gate then never closes.
+  After a reset, with no work, every register behind it either has its enable off or loads the value
+  it already holds, so the ports see the same cycles and only the idle clock power grows. The check's
+  proof starts from all zeros without a reset and finds a difference in its first frame, so it does
+  not remove this mutant.
+
+Not run yet: gate-level simulation of the synthesized and final netlists, the short four-state reset
+simulation, and the protocol models with the release one cycle later (see `Counts and victims`_).

@@ -86,7 +86,7 @@ module tmu_env #(
           head_texel00, head_texel10, head_texel01, head_texel11, head_lum} = head_data;
   assign head_take = head_valid & head_take_ready;
 
-  // bilinear filter rows, cycles 15-16
+  // bilinear filter rows, cycles 16-17
   logic                   filter_valid;
   logic                   filter_ready;
   logic [3:0][15:0]       filter_base;
@@ -130,7 +130,7 @@ module tmu_env #(
 
   assign {filter_token, filter_lum} = filter_side;
 
-  // color products with the luminance, cycle 17
+  // color products with the luminance, cycle 18
   localparam int COLOR_WIDTH = 38;
   localparam int ALPHA_WIDTH = 24;
 
@@ -218,7 +218,7 @@ module tmu_env #(
     end
   end
 
-  // resolve, round and saturate, cycle 18
+  // resolve, round and saturate, cycle 19
   // The upper ten bits are added both with and without the carry out of the
   // lower 28, and saturated each way, so that carry only picks the result.
   function automatic logic [7:0] saturated_channel(

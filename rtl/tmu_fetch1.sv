@@ -223,7 +223,7 @@ module tmu_fetch1 (
   logic              fill_done;
 
   // ---------------------------------------------------------------------
-  // Tag stage (cycle 3): footprint blocks and hit vectors from the tag flops
+  // Tag stage (cycle 2): footprint blocks and hit vectors from the tag flops
 
   logic [4:0]        lookup_quad;
   logic [1:0]        lookup_pixel;
@@ -300,7 +300,7 @@ module tmu_fetch1 (
   end
 
   // ---------------------------------------------------------------------
-  // Allocating stage (cycle 4)
+  // Allocating stage (cycle 3)
 
   logic [3:0]        last_valid;
   logic [3:0][1:0]   last_way;
@@ -573,7 +573,7 @@ module tmu_fetch1 (
   );
 
   // ---------------------------------------------------------------------
-  // Park register (cycle 5): coordinate buffer write and queue push
+  // Park register (cycle 4): coordinate buffer write and queue push
 
   logic              departed;
   logic              parking;
@@ -635,7 +635,7 @@ module tmu_fetch1 (
   assign replay_issue = head_valid & head_ready & ~fill_write & issue_allowed;
 
   // ---------------------------------------------------------------------
-  // Banks (read in cycle 5) and coordinate buffer
+  // Banks (read in cycle 4) and coordinate buffer
 
   logic              bank_read;
   logic [3:0][5:0]   bank_words;
@@ -680,7 +680,7 @@ module tmu_fetch1 (
   );
 
   // ---------------------------------------------------------------------
-  // Read stage (cycle 5) and output
+  // Read stage (cycle 4) and output
 
   logic              read_valid;
   logic              read_replay;

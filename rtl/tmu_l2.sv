@@ -159,7 +159,17 @@ module tmu_l2 (
   logic rsp_beat;
 
   assign rsp_accept = l2_rsp_valid & l2_rsp_ready;
-  assign pop        = rsp_accept & rsp_beat;
+
+  // The routing FIFO pops a cycle after the line's last beat, which keeps
+  // the count update off the l2_rsp_valid input path. The next beat comes
+  // two cycles later at the earliest, so it already sees the new pop index.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop <= 1'b0;
+    end else begin
+      pop <= rsp_accept & rsp_beat;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1,0 +1,66 @@
+====================
+Implementation runs
+====================
+
+One row for each run of the flow that decided something, newest last. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 27 ps setup uncertainty and 5% OCV, before the clock tree unless the stage
+says otherwise; hold is at the fast corner. Areas are standard cells plus macros after the stage.
+Every figure rests on the abstract SRAM models and is an estimate in that sense. A dash means the
+stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 14 9 10 9 9 8 15
+
+   * - run
+     - RTL and settings
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2) / util
+   * - r01
+     - first full RTL, exact-width filters written as four products a channel
+     - detailed placement
+     - -373
+     - -96,662
+     - -
+     - -
+     - -
+     - 12,474 (synthesis); 78,682 cells
+   * - r02
+     - two-pass filters with carry-save stages, addr1 in one cycle
+     - detailed placement
+     - -68.6
+     - -8,908
+     - -12 (placed)
+     - -
+     - -
+     - 12,978 / 54%
+   * - r03
+     - r02 with CTS hooks, on the netlist of 00:06 (trial)
+     - clock tree
+     - -84
+     - -15,500
+     - -42
+     - -
+     - -
+     - +9.2% (12,147 hold buffers)
+   * - r04
+     - per-byte skid selects, rebalanced filter and saturation (commit 1f6dc81)
+     - detailed placement
+     - -18.2
+     - -21.8
+     - -12.5 (placed)
+     - -
+     - -
+     - 12,796 / 53.4%; 71,824 cells
+
+Records:
+
+- ``r01_first_netlist.rst``: the first netlist, and why the arithmetic units were rewritten.
+- ``r02_skid_select.rst``: the skid register's select in front of every filter.
+- ``r03_cts_trial.rst``: the first clock tree, and what it showed.
+- ``r04_placement.rst``: the placement that the README's figures come from.
