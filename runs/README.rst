@@ -58,9 +58,20 @@ stage did not produce the figure.
      - -
      - 12,796 / 53.4%; 71,824 cells
 
+   * - r05
+     - r04 placement; every clock gate set to ICGx2_ASAP7_75t_L before the tree
+     - clock tree with repair
+     - -3.2
+     - -7.9
+     - +8.8
+     - -
+     - -
+     - 14,663 (+7.2%, 5,057 hold buffers)
+
 Records:
 
 - ``r01_first_netlist.rst``: the first netlist, and why the arithmetic units were rewritten.
 - ``r02_skid_select.rst``: the skid register's select in front of every filter.
 - ``r03_cts_trial.rst``: the first clock tree, and what it showed.
 - ``r04_placement.rst``: the placement that the README's figures come from.
+- ``r05_cts_gates.rst``: the clock tree after the clock-gate change.
