@@ -17,13 +17,13 @@ and the ten macros dark.
 ## Status
 
 The design is **not signed off**. The RTL, the bench and the flow through detailed placement are in
-place and pass CI; the clock tree, routing, GDS and the whole `signoff run` are the next work. The
+place and pass CI, and the clock tree has been built once (run r05); routing, GDS and the whole `signoff run` are the next work. The
 figures below come from the runs named, on the commits named; timing rests on the typical-only SRAM
 views with a 10% derate, so every timing figure is an estimate.
 
 | target (specification) | bound | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, 27 ps setup and 8 ps hold uncertainty, 5% OCV | WNS -18.2 ps, TNS -21.8 ps after detailed placement (ideal clocks); not yet after the tree | runs r04, commit 1f6dc81 |
+| core clock at SS, 0.63 V, 100 C | 889 ps, 27 ps setup and 8 ps hold uncertainty, 5% OCV | WNS -18.2 ps, TNS -21.8 ps after detailed placement (ideal clocks); -3.2 ps setup at SS and +8.8 ps hold at FF after the tree and its repair | runs r04 (commit 1f6dc81) and r05 (commit ed12d9a) |
 | allocate loop in one cycle | one cycle | one cycle by design; +151 ps of slack on the loop at placement | run r02 |
 | throughput on hits | 1000 pixels per 1000 cycles | 1000 (`bench_hit_pixels_per_kcycle`) | bench workload, commit 3b089c0 |
 | hit latency | second tags within 13, output within 24 cycles | allocate stage at cycle 13, output 23 (`bench_max_hit_latency_cycles`) | bench workload, commit 3b089c0 |
@@ -35,8 +35,8 @@ views with a 10% derate, so every timing figure is an estimate.
 | port budgets, exceptions, taps | the specification's | `signoff run --early` passes (sdc, constrained, exceptions, placement taps) | CI |
 | bench, coverage, mutants | signoff bars | 12 of 12 runs pass; lines 99.85%, branches 98.70%; mutants 29 of 30 and 19 of 20 | CI |
 
-Open items: the clock tree (the first trial, run r03, showed 491 ps of skew and 12,147 hold buffers),
-routing, GDS, the hand-off views, the whole `signoff run` in both modes, gate-level and four-state
+Open items: the port registers on the ungated clock branch arrive up to 90 ps after the mean clock
+arrival (run r05), outside what sign-off allows; routing, GDS, the hand-off views, the whole `signoff run` in both modes, gate-level and four-state
 reset simulations, the scan shift simulation, power and IR figures. `signoff/pending` lists the one
 known fault of the locked limits (their planned size of 96,000 cells against the requirements'
 48,000). The outline is not frozen yet.
