@@ -4,11 +4,16 @@ Lapua-TMU design review
 
 Before design work the plan was reviewed against the requirements, and every fault had to be shown
 with a concrete failing case. The plan was then fixed, and a second pass over the fixed plan found three
-more faults (SR-1 to SR-3). Each row names the test or run that covers it. Tests are testbench runs
-selected with ``+test=NAME``, and ``make model`` runs the protocol models described in the Lapua-TMU
-specification (Protocol models). The status gives the outcome of the last run of each. Every
-testbench run named below passed on the current RTL in one sign-off run of the bench, coverage and
-mutants checks, whose results are in the specification (Verification).
+more faults (SR-1 to SR-3). Three changes to the architecture came with the RTL: ``tmu_addr1`` in one
+cycle, a four-stage ``tmu_fetch2`` whose own first cycle compares the tags, and a reference release one
+cycle after the bank read in both caches. They were worked through in the same way, and AR-1 to AR-5
+give the cases. Where a case does not fail, the fix column gives the reason.
+
+Each row names the test or run that covers it. Tests are testbench runs selected with ``+test=NAME``,
+unit cases are runs of the unit benches in ``tests/unit``, and ``make model`` runs the protocol models
+described in the Lapua-TMU specification (Protocol models). The status gives the outcome of the last
+run of each. Every testbench run named below passed on the current RTL in one sign-off run of the
+bench, coverage and mutants checks, whose results are in the specification (Verification).
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +144,65 @@ mutants checks, whose results are in the specification (Verification).
        until ``csr_req`` is low and the synchronized acknowledge is low.
      - ``+test=csr_resets``
      - covered: ``csr_resets`` passes
+   * - AR-1
+     - high
+     - ``tmu_addr1`` in one cycle keeps registered copies of the bump map's size and clamp bits, which
+       lag the register file by a cycle. A write of BUMP_FORMAT (log2 width 5 to 4) is performed at
+       edge W while the next quad waits at the port. If its beat 0 reached ``tmu_addr1`` in the cycle
+       after W, it would be scaled with the old width and read the wrong texels.
+     - No fault. ``admit_hold`` falls at W and ``pix_in_ready`` is a flop, so beat 0 is taken at W + 2
+       at the earliest and reaches ``tmu_addr1`` a cycle after the copies are current. The
+       specification (State writes and local copies) gives the count.
+     - ``+test=csr_during_traffic`` (its last step writes BUMP_FORMAT with the next quads waiting at
+       the port)
+     - covered: ``csr_during_traffic`` passes
+   * - AR-2
+     - medium
+     - Scaling by the size, the half-texel offset, wrap or clamp and the footprint's blocks in one
+       889 ps cycle, with the texture state routed from the register file, placed at -16.2 ps in
+       ``u_addr1``.
+     - Local registered copies of the size and clamp bits next to the shifters and the wrap logic
+       (their lag is AR-1).
+     - runs r02 and r05 (``runs/``), sign-off timing
+     - open: r02 placed ``u_addr1`` at +8.3 ps and r05 the whole design at -3.2 ps after the clock
+       tree. Sign-off timing with extracted parasitics is not run yet
+   * - AR-3
+     - medium
+     - The second cache compares its tags in its own first cycle (12), from the ``tmu_addr2`` output
+       register, so the allocate loop is in cycle 13, on its bound of 13, with no margin. At
+       ``TEXELS_PER_CLOCK`` = 2 it would be in cycle 14.
+     - None needed at 4, the value that ships (DR-11). Any cycle added ahead of ``tmu_fetch2`` breaks
+       the bound.
+     - ``+test=workload`` latency figure to the output, and a measure of the cycle in which a pixel
+       reaches the allocate stage
+     - open: ``workload`` measures 23 of 24 cycles to the output, but no run measures the cycle of the
+       allocate stage, which rests on the pipeline table
+   * - AR-4
+     - high
+     - A beat waits in the input skid of ``tmu_fetch2`` behind a held pixel, with the hit vector
+       compared when it was taken. The held pixel's other class then allocates the beat's block, or
+       replaces the way the beat hit, so the beat would take a second way for the block or read the
+       new block as its own (DR-1 one stage earlier).
+     - The skid's vector is patched every cycle against the last allocation and written back, with
+       its same-set and same-block flags taken against the allocate stage's pixel when the beat
+       enters. ``allocate.m`` computes a waiting pixel's vector as it enters the allocate stage, so it
+       does not check this patch.
+     - unit cases ``skid_patch`` and ``random`` of the second-cache bench, assertion one way a block
+     - covered: both unit cases pass, and the assertion holds in them and in every testbench run
+   * - AR-5
+     - medium
+     - Pixel A's bank read, issued in cycle t, holds the last reference to a way, and pixel B in the
+       allocate stage needs a victim in that set. The plan's eager release let B take the way in cycle
+       t. With the release one cycle later, a reviewer looks for a way taken before its last read, a
+       count that passes 15 with the extra holder, and a held pixel that never finds a way.
+     - The release is registered so that the read decision stays out of the allocate loop. The second
+       cache counts the registered release in its zero test (new take at t + 1) and the first cache
+       tests the count alone (t + 2), both after the read. The new block's fill must pass the request
+       queue, the L2 port and the return register. A count holds at most 11, and ``allocate.m`` never
+       passed the queue depth plus two.
+     - ``make model`` with the later release (both zero tests in ``allocate.m``, and ``messages.m``),
+       unit cases ``random`` of both cache benches, ``+test=set_full_hold`` (its release segment),
+       assertions count never wraps and victim never waits for its fill
+     - covered: the models pass, and so do the unit cases, with 3,076 releases into a waiting class
+       and 646 hits on released lines in the first cache and 393 takes and releases of one way in a
+       cycle in the second

@@ -457,14 +457,14 @@ issued, and they differ in how soon a released way can be taken again:
      - parked pixels strictly oldest first
      - wait queue in order from its head
 
-The protocol models were checked with the eager release that the plan first gave, in which a pixel
-releases in the cycle that issues its bank address and the release is applied before the zero test.
-Both caches in the RTL are more conservative than that. A later release only keeps a count above zero
-for longer, so a way never becomes free earlier than in the models, and we expect every ownership and
-data property to hold for that reason. The release still comes one cycle later in every state, so it
-adds no wait that the models did not have, only one or two cycles more before a held pixel finds a
-free way, and in the second cache one more reference in a count (see below). This is an argument and
-not a check, since the models were not run again with the later release.
+The plan first gave an eager release, in which a pixel releases in the cycle that issues its bank
+address and the release is applied before the zero test. The RTL of both caches releases a cycle
+later, as in the table, and the protocol models (`Protocol models`_) now release the same way. In
+``allocate.m`` a bank read loads a release register in each class, and the next clock applies it to
+the count, with the zero test of the second cache or, in a second run, that of the first cache. Every
+property holds with both rules, and with the eager release, which the models keep as a constant. A
+later release only keeps a count above zero for one more cycle, so a held pixel can wait a cycle or
+two longer for a free way.
 
 A way that waits for its fill is never free, because the pixel that caused its request holds a
 reference until the cycle after its own bank read. A released way is taken again at the earliest in
@@ -474,7 +474,9 @@ written well after the read.
 
 Second-cache references are held by the wait queue, the allocate and bypass stages, and the pixel
 whose release is still in its register. A count therefore never exceeds the queue depth plus three, 11
-of the 15 that its 4 bits can hold.
+of the 15 that its 4 bits can hold. The real bound is lower. The read that loads the release register
+leaves the queue short of full, the bypass stage empty or the allocate stage's pixel uncommitted, and
+in ``allocate.m`` no count passed the queue depth plus two, with wait queues of 1 and 2.
 
 Fills, reads and invalidation
 -----------------------------
@@ -499,9 +501,13 @@ Two Murphi models in ``protocol/`` check these rules with rumur. ``messages.m`` 
 through both caches, the shared L2 port with its in-order returns, and the reorder buffer, and any
 message that a state does not expect is an error. ``allocate.m`` steps the second cache's tag, allocate
 and bypass stages one clock at a time, with the tags, filled bits, counts, pseudo-LRU bits,
-last-allocation registers, commit bits, one release and one fill a clock. Victim choice among free
-ways and replay order are left free, so pseudo-LRU and oldest first are special cases. Both models
-check the same properties:
+last-allocation registers, commit bits, the release register of each class and one fill a clock.
+Victim choice among free ways and replay order are left free, so pseudo-LRU and oldest first are
+special cases. In ``messages.m`` a bank read hands its references to a release register of its cache,
+and a later step empties it. Only a victim search of that cache can come in between, because every
+other step commutes with the release, which keeps the states to those that the later release adds.
+The constant ``RELEASE`` selects the release in both models (0 eager, 1 the second cache's, and in
+``allocate.m`` 2 the first cache's zero test). Both models check the same properties:
 
 .. list-table::
    :header-rows: 1
@@ -533,18 +539,24 @@ check the same properties:
    * - ``allocate.m``
      - 2 classes of one set of 2 ways, 3 blocks in class 0 and 1 in class 1, wait queue of 1, 2 L2
        requests, counts bounded at the queue depth plus two
+   * - ``allocate.m``, queue of 2
+     - as above with a wait queue of 2, without the progress check
 
 The models contain no coordinates, bank words, fill beats, parked records, coordinate buffer, L2 round
 robin or back-pressure on ``pix_out``. ``allocate.m`` has one set a class and leaves out the first
-cache, whose allocate stage follows the same rules. Its fills may come after any number of clocks, but
-the model cannot land a released way's new fill before the old block is read, which is the case
-argued above. A message model with two classes of two lines in both caches passed 16.8 million states
-without error but did not finish in five minutes, so it is run in the two smaller shapes.
+cache, whose allocate stage follows the same rules. The first cache's zero test is run in the second
+cache's pipeline. Its fills may come after any number of clocks, but the model cannot land a released
+way's new fill before the old block is read, which is the case argued above. A message model with two
+classes of two lines in both caches passed 16.8 million states without error but did not finish in five
+minutes, so it is run in the two smaller shapes. With a wait queue of 2, ``allocate.m`` explores every
+state in about two minutes, but its progress check does not end within five, so that run leaves progress
+out.
 
 ``make model`` builds each model with ``-O2 -mcx16``, runs it with a five-minute limit and passes only
-when the verifier reports no error. It also builds four broken variants, each of which must fail with
-its own error (a timeout does not count as a failure). One run on four threads with rumur 2025.02.02
-took 1 min 54 s in all:
+when the verifier reports no error. The first five runs below have the later release, the next three
+the eager one. It also builds four broken variants, with the later release, each of which must fail
+with its own error (a timeout does not count as a failure). One run on four threads with rumur
+2025.02.02 took 8 min 55 s in all, compiling included:
 
 .. list-table::
    :header-rows: 1
@@ -556,32 +568,52 @@ took 1 min 54 s in all:
      - seconds
    * - ``messages.m``, lines
      - no error
-     - 559,752
-     - 37
+     - 1,126,273
+     - 68
    * - ``messages.m``, classes
      - no error
-     - 416,130
-     - 18
+     - 852,558
+     - 34
    * - ``allocate.m``
+     - no error
+     - 359,104
+     - 79
+   * - ``allocate.m``, first cache's zero test
+     - no error
+     - 369,376
+     - 75
+   * - ``allocate.m``, queue of 2
+     - no error
+     - 2,097,664
+     - 133
+   * - ``messages.m``, lines, eager release
+     - no error
+     - 559,752
+     - 40
+   * - ``messages.m``, classes, eager release
+     - no error
+     - 416,130
+     - 19
+   * - ``allocate.m``, eager release
      - no error
      - 157,344
      - 31
    * - ``messages.m``, victim whatever its count
      - victim still waits for its fill
-     -
+     - 85
      - < 1
    * - ``allocate.m``, no patch
      - one way a block
-     -
+     - 560
      - < 1
    * - ``allocate.m``, no commit bits
      - count equals references
-     -
+     - 326
      - < 1
    * - ``allocate.m``, patch not written back
      - hit on a way that holds another block
-     -
-     - < 1
+     - 114,112
+     - 2
 
 The planned rules gave no counterexample. Each broken variant gave one, and the testbench run or RTL
 assertion below is aimed at the same case in both caches. The assertions are in ``tmu_fetch1`` and
@@ -615,16 +647,15 @@ assertion below is aimed at the same case in both caches. The assertions are in 
      - ``victim_reuse``, ``misses_backpressure``, assertions fill finds its line waiting and victim
        never waits for its fill
 
-Every cover of the passing models is reached, among them a hit and a release on one way in one clock,
-a victim freed by that clock's release, a hit on the way allocated in the previous clock, a pixel held
-two clocks after a patch, a count at its bound and an invalidation. In the RTL the release comes a
-cycle later, so the first two become a hit and a release on one way in one cycle, and a victim freed by
-the release registered from the previous cycle's read. The runs aimed at the first three are
-``workload`` (back-to-back hits on one line), ``set_full_hold`` (its ``release`` segment, in which a
-new block must take the way that waiting pixels free) and ``victim_reuse`` (consecutive misses on one
-block). The fourth is the trace of the missing write-back above, and ``csr_during_traffic``
-invalidates after the drain. No run is aimed at a count at its bound, and no cover in the RTL or the
-testbench yet shows that a run reaches its case.
+Every cover of the passing models is reached, among them a hit on a way in the clock that its release is
+applied, a victim freed by that clock's release (not a case under the first cache's zero test), a hit on
+the way allocated in the previous clock, a pixel held two clocks after a patch, a release waiting in its
+register while its line is referenced again, a count at its bound and an invalidation. The runs aimed at
+the first three are ``workload`` (back-to-back hits on one line), ``set_full_hold`` (its ``release``
+segment, in which a new block must take the way that waiting pixels free) and ``victim_reuse``
+(consecutive misses on one block). The fourth is the trace of the missing write-back above, and
+``csr_during_traffic`` invalidates after the drain. No run is aimed at a count at its bound, and no
+cover in the RTL or the testbench yet shows that a run reaches its case.
 
 
 Memories
@@ -1263,5 +1294,5 @@ gate is open. In operation neither changes a result or a handshake, so no port c
   proof starts from all zeros without a reset and finds a difference in its first frame, so it does
   not remove this mutant.
 
-Not run yet: gate-level simulation of the synthesized and final netlists, the short four-state reset
-simulation, and the protocol models with the release one cycle later (see `Counts and victims`_).
+Not run yet: gate-level simulation of the synthesized and final netlists, and the short four-state
+reset simulation.

@@ -29,15 +29,18 @@ define expect_fail
 	@echo '$(1) fails as expected: $(2)'
 endef
 
-.PHONY: model messages allocate broken
+.PHONY: model messages allocate eager broken
 
-model: messages allocate broken
+model: messages allocate eager broken
 
 no_patch := -e 's/^  VARIANT: 0;/  VARIANT: 1;/'
 no_commit := -e 's/^  VARIANT: 0;/  VARIANT: 2;/'
 no_write_back := -e 's/^  VARIANT: 0;/  VARIANT: 3;/'
 any_victim := -e 's/^  VARIANT: 0;/  VARIANT: 1;/'
 two_classes := -e 's/^  LINES: 2;/  LINES: 1;/' -e 's/^  FIRST_CLASSES: 1;/  FIRST_CLASSES: 2;/'
+eager := -e 's/^  RELEASE: 1;/  RELEASE: 0;/'
+count_only := -e 's/^  RELEASE: 1;/  RELEASE: 2;/'
+queue2_safety := -e 's/^  QUEUE_DEPTH: 1;/  QUEUE_DEPTH: 2;/' -e '/^liveness/,$$d'
 
 # Two shapes: one class of two lines, and footprints over two classes of one line.
 messages:
@@ -46,9 +49,24 @@ messages:
 	$(call generate,messages,messages_classes,$(two_classes),stuck)
 	$(call expect_pass,messages_classes)
 
+# The second cache's release, the first cache's zero test on the count alone, and a wait
+# queue of 2 without the liveness pass, which does not end within the limit at that size.
 allocate:
 	$(call generate,allocate,allocate,,off)
 	$(call expect_pass,allocate)
+	$(call generate,allocate,allocate_count_only,$(count_only),off)
+	$(call expect_pass,allocate_count_only)
+	$(call generate,allocate,allocate_queue2,$(queue2_safety),off)
+	$(call expect_pass,allocate_queue2)
+
+# The release in the clock of the read, as the plan first gave it
+eager:
+	$(call generate,messages,messages_lines_eager,$(eager),stuck)
+	$(call expect_pass,messages_lines_eager)
+	$(call generate,messages,messages_classes_eager,$(two_classes) $(eager),stuck)
+	$(call expect_pass,messages_classes_eager)
+	$(call generate,allocate,allocate_eager,$(eager),off)
+	$(call expect_pass,allocate_eager)
 
 # Each broken variant must fail with its own error, never by timing out.
 broken:

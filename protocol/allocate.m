@@ -5,13 +5,21 @@ const
   -- 3 with the patch but not written back into its register
   VARIANT: 0;
 
+  -- reference release of a bank read: 0 in the clock that issues the read; 1 from a
+  -- register in the next clock, counted in that clock's zero test (second cache); 2 from
+  -- the register, with the zero test on the count alone (first cache)
+  RELEASE: 1;
+
   CLASSES: 2;
   WAYS: 2;
   TAGS: 3;
   QUEUE_DEPTH: 1;
   L2_DEPTH: 2;
 
-  -- every reference is held by the wait queue, the allocate stage or the bypass stage
+  -- References are held by the wait queue, the allocate and bypass stages and the release
+  -- register. The register adds nothing to the bound, because the read that loads it leaves
+  -- the queue short of full, the bypass stage empty or the allocate stage uncommitted. A
+  -- count past the bound fails the model.
   COUNT_MAX: QUEUE_DEPTH + 2;
 
 type
@@ -81,6 +89,7 @@ var
   queue_count: 0..QUEUE_DEPTH;
   requests: array [request_index_t] of request_r;
   request_count: 0..L2_DEPTH;
+  pending: array [class_t] of 0..WAYS;
 
 function tag_hits(k: class_t; t: tag_t): hit_t;
 var v: hit_t;
@@ -119,6 +128,9 @@ function references(k: class_t; w: way_t): 0..COUNT_MAX;
 var n: 0..COUNT_MAX;
 begin
   n := holds(bypass, k, w);
+  if pending[k] = w then
+    n := n + 1;
+  end;
   for i: queue_index_t do
     if i < queue_count then
       n := n + holds(queue[i], k, w);
@@ -154,6 +166,7 @@ begin
     end;
     tables[k].lru := 0;
     last[k].valid := false;
+    pending[k] := WAYS;
   end;
   clear_pixel(tag_stage);
   undefine allocate;
@@ -173,6 +186,7 @@ ruleset input0: input_t; input1: input1_t; fill: boolean do
     vector: hit_t;
     filling: boolean;
     reader: 0..2;
+    issued: array [class_t] of 0..WAYS;
     release: array [class_t] of 0..WAYS;
     take: array [class_t] of 0..WAYS;
     allocated: array [class_t] of allocation_r;
@@ -218,7 +232,7 @@ ruleset input0: input_t; input1: input1_t; fill: boolean do
       end;
     end;
     for k: class_t do
-      release[k] := WAYS;
+      issued[k] := WAYS;
     end;
     if reader != 0 then
       if reader = 1 then
@@ -231,7 +245,7 @@ ruleset input0: input_t; input1: input1_t; fill: boolean do
           alias entry: tables[k].ways[head.way[k]] do
             assert entry.valid & entry.filled & entry.tag = head.need[k].tag "pixel read another block";
           end;
-          release[k] := head.way[k];
+          issued[k] := head.way[k];
         end;
       end;
       if reader = 1 then
@@ -244,6 +258,15 @@ ruleset input0: input_t; input1: input1_t; fill: boolean do
         queue_count := queue_count - 1;
       else
         clear_pixel(bypass);
+      end;
+    end;
+
+    -- release seen by this clock's counts
+    for k: class_t do
+      if RELEASE = 0 then
+        release[k] := issued[k];
+      else
+        release[k] := pending[k];
       end;
     end;
 
@@ -285,10 +308,9 @@ ruleset input0: input_t; input1: input1_t; fill: boolean do
             assert table.ways[take[k]].valid & table.ways[take[k]].tag = need.tag
               "hit on a way that holds another block";
           else
-            -- release is applied before the zero test
             for w: way_t do
               free_way[w] := table.ways[w].count = 0
-                           | (table.ways[w].count = 1 & release[k] = w);
+                           | (RELEASE != 2 & table.ways[w].count = 1 & release[k] = w);
             end;
             victim := WAYS;
             if free_way[table.lru] then
@@ -302,7 +324,7 @@ ruleset input0: input_t; input1: input1_t; fill: boolean do
             end;
             if victim != WAYS & request_count + pushes < L2_DEPTH then
               assert !(table.ways[victim].valid & !table.ways[victim].filled) "victim still waits for its fill";
-              cover table.ways[victim].count = 1 "victim freed by this clock's release";
+              cover RELEASE = 2 | table.ways[victim].count = 1 "victim freed by this clock's release";
               take[k] := victim;
               table.ways[victim].valid := true;
               table.ways[victim].tag := need.tag;
@@ -408,6 +430,9 @@ ruleset input0: input_t; input1: input1_t; fill: boolean do
       request_count := request_count - 1;
     end;
 
+    if RELEASE != 0 then
+      pending := issued;
+    end;
     last := allocated;
   end;
 end;
@@ -431,6 +456,9 @@ invariant "referenced way holds the block"
 
 cover "pixel held in the allocate stage two clocks after a patch"
   allocate.valid & exists k: class_t do !allocate.committed[k] end & !last[0].valid & !last[1].valid;
+
+cover "release waits in its register while its way is referenced again"
+  RELEASE = 0 | exists k: class_t do pending[k] != WAYS & tables[k].ways[pending[k]].count > 1 end;
 
 cover "count at its bound"
   exists k: class_t do exists w: way_t do tables[k].ways[w].count = COUNT_MAX end end;

@@ -4,6 +4,10 @@ const
   -- 0 as planned, 1 with a victim chosen whatever its count
   VARIANT: 0;
 
+  -- 0 releases a read's references with the read, 1 from a register of each cache in a
+  -- later step, as both caches' RTL does
+  RELEASE: 1;
+
   PIXELS: 3;
   CLASSES: 2;
   LINES: 2;
@@ -20,7 +24,8 @@ type
   class_t: 0..CLASSES-1;
   line_t: scalarset(LINES);
   block_t: scalarset(BLOCKS);
-  count_t: 0..PIXELS;
+  -- every pixel and the release register
+  count_t: 0..PIXELS + 1;
   request_index_t: 0..L2_DEPTH-1;
   queue_index_t: 0..QUEUE_DEPTH-1;
 
@@ -58,6 +63,12 @@ type
     pixel: pixel_t;
   end;
 
+  release_r: record
+    busy: boolean;
+    used: array [class_t] of boolean;
+    line: array [class_t] of line_t;
+  end;
+
 var
   pixels: array [pixel_t] of pixel_r;
   lines: array [cache_t] of array [class_t] of array [line_t] of line_r;
@@ -66,6 +77,7 @@ var
   queue: array [queue_index_t] of pixel_t;
   queue_count: 0..QUEUE_DEPTH;
   lookup: array [cache_t] of stage_r;
+  releases: array [cache_t] of release_r;
   in_next: pixel_t;
   out_next: pixel_t;
 
@@ -100,6 +112,11 @@ begin
   n := 0;
   for p: pixel_t do
     if references(p, c, k, l) then
+      n := n + 1;
+    end;
+  end;
+  if releases[c].busy then
+    if releases[c].used[k] & releases[c].line[k] = l then
       n := n + 1;
     end;
   end;
@@ -166,7 +183,22 @@ begin
   lookup[c].pixel := p;
 end;
 
--- data read: check the block, then drop the reference
+-- Only the victim search reads a count, so every other step is taken after the pending
+-- releases, with which it commutes. That keeps the states to those the later release adds.
+function settled(): boolean;
+begin
+  return !releases[0].busy & !releases[1].busy;
+end;
+
+procedure release_line(c: cache_t; k: class_t; l: line_t);
+begin
+  alias entry: lines[c][k][l] do
+    assert entry.count > 0 "release of a line with no reference";
+    entry.count := entry.count - 1;
+  end;
+end;
+
+-- data read: check the block, then drop the references now or hand them to the register
 procedure read_banks(p: pixel_t; c: cache_t);
 begin
   for k: class_t do
@@ -174,8 +206,20 @@ begin
       alias entry: lines[c][k][pixels[p].line[k]] do
         assert entry.valid & entry.filled "read of a line that is not filled";
         assert entry.data = pixels[p].need[k].block "pixel read another block";
-        assert entry.count > 0 "release of a line with no reference";
-        entry.count := entry.count - 1;
+      end;
+      if RELEASE = 0 then
+        release_line(c, k, pixels[p].line[k]);
+      end;
+    end;
+  end;
+  if RELEASE != 0 then
+    releases[c].busy := true;
+    for k: class_t do
+      releases[c].used[k] := pixels[p].need[k].used;
+      if pixels[p].need[k].used then
+        releases[c].line[k] := pixels[p].line[k];
+      else
+        undefine releases[c].line[k];
       end;
     end;
   end;
@@ -206,6 +250,8 @@ begin
       end;
     end;
     lookup[c].busy := false;
+    undefine releases[c];
+    releases[c].busy := false;
   end;
   request_count := 0;
   queue_count := 0;
@@ -216,7 +262,7 @@ end;
 -- admission: a place in the reorder buffer is free
 ruleset used0: boolean; block0: block_t; used1: boolean; block1: block_t do
   rule "pixel arrives"
-    pixels[in_next].phase = Free & !lookup[0].busy
+    pixels[in_next].phase = Free & !lookup[0].busy & settled()
   ==>
   begin
     start_lookup(in_next, 0, used0, block0, used1 & FIRST_CLASSES = 2, block1);
@@ -228,7 +274,8 @@ end;
 -- tag stage, one class at a time
 ruleset c: cache_t; k: class_t do
   rule "lookup hits"
-    lookup[c].busy
+    settled()
+    & lookup[c].busy
     & !pixels[lookup[c].pixel].committed[k]
     & hit_line(c, k, pixels[lookup[c].pixel].need[k].block)
   ==>
@@ -248,7 +295,8 @@ end;
 -- any victim with a zero count, which covers every pseudo-LRU choice
 ruleset c: cache_t; k: class_t; v: line_t do
   rule "lookup allocates"
-    lookup[c].busy
+    !releases[1 - c].busy
+    & lookup[c].busy
     & !pixels[lookup[c].pixel].committed[k]
     & !hit_line(c, k, pixels[lookup[c].pixel].need[k].block)
     & (lines[c][k][v].count = 0 | VARIANT = 1)
@@ -275,7 +323,7 @@ end;
 
 -- first cache: hit goes to the banks, anything else parks
 rule "first lookup done"
-  lookup[0].busy & all_committed(lookup[0].pixel)
+  settled() & lookup[0].busy & all_committed(lookup[0].pixel)
 ==>
 begin
   alias p: lookup[0].pixel do
@@ -295,7 +343,7 @@ end;
 
 -- second cache: only an all-filled pixel with an empty queue goes around it
 rule "second lookup done"
-  lookup[1].busy & all_committed(lookup[1].pixel)
+  settled() & lookup[1].busy & all_committed(lookup[1].pixel)
   & ((all_filled(lookup[1].pixel, 1) & queue_count = 0) | queue_count < QUEUE_DEPTH)
 ==>
 begin
@@ -318,6 +366,7 @@ ruleset p: pixel_t; used0: boolean; block0: block_t do
     (pixels[p].phase = Ready1 | pixels[p].phase = Parked)
     & all_filled(p, 0)
     & !lookup[1].busy
+    & settled()
   ==>
   begin
     read_banks(p, 0);
@@ -329,7 +378,7 @@ end;
 -- second-cache bank read
 ruleset p: pixel_t do
   rule "bypass read"
-    pixels[p].phase = Ready2
+    pixels[p].phase = Ready2 & settled()
   ==>
   begin
     read_banks(p, 1);
@@ -338,7 +387,7 @@ ruleset p: pixel_t do
 end;
 
 rule "queue head read"
-  queue_count > 0 & all_filled(queue[0], 1)
+  queue_count > 0 & all_filled(queue[0], 1) & settled()
 ==>
 begin
   read_banks(queue[0], 1);
@@ -352,9 +401,25 @@ begin
   queue_count := queue_count - 1;
 end;
 
+-- the clock after the read
+ruleset c: cache_t do
+  rule "references released"
+    releases[c].busy
+  ==>
+  begin
+    for k: class_t do
+      if releases[c].used[k] then
+        release_line(c, k, releases[c].line[k]);
+      end;
+    end;
+    undefine releases[c];
+    releases[c].busy := false;
+  end;
+end;
+
 -- L2 returns in request order
 rule "L2 returns"
-  request_count > 0
+  request_count > 0 & settled()
 ==>
 begin
   alias request: requests[0] do
@@ -376,17 +441,17 @@ end;
 
 -- reorder buffer read in arrival order
 rule "result leaves"
-  pixels[out_next].phase = Done
+  pixels[out_next].phase = Done & settled()
 ==>
 begin
   clear_pixel(out_next);
   out_next := (out_next + 1) % PIXELS;
 end;
 
--- state write: only with no quad in flight
+-- state write: only with no quad in flight, which is long after the last release
 ruleset c: cache_t do
   rule "invalidate"
-    forall p: pixel_t do pixels[p].phase = Free end
+    forall p: pixel_t do pixels[p].phase = Free end & settled()
   ==>
   begin
     for i: request_index_t do
@@ -451,6 +516,11 @@ cover "lookup waits for a zero count"
 cover "two pixels parked"
   exists p: pixel_t do exists q: pixel_t do
     p != q & pixels[p].phase = Parked & pixels[q].phase = Parked
+  end end;
+
+cover "release waits while another pixel holds its line"
+  RELEASE = 0 | exists c: cache_t do exists k: class_t do
+    releases[c].busy & releases[c].used[k] & lines[c][k][releases[c].line[k]].count > 1
   end end;
 
 cover "second lookup waits for the queue"

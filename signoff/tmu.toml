@@ -50,27 +50,33 @@ scheme = "reset"
 from = ["rst_n", "rst_csr_n"]
 reason = "asynchronous reset pins, each synchronized in its own domain before use"
 
-# Register port: request into the core, acknowledge back
+# Register port: request into the core, acknowledge back. The names are the
+# launching registers as Yosys names them, without the cell suffix.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_csr.u_port.request"]
-reason = "register-port request level, synchronized into clk"
+to = ["u_csr.u_request_sync.meta"]
+reason = "register-port request level from the clk_csr handshake register, through the two-flop synchronizer u_csr.u_request_sync into clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_csr.u_core.core_ack"]
-reason = "core acknowledge level, synchronized back into clk_csr"
+to = ["u_csr.u_ack_sync.meta"]
+reason = "core acknowledge level, through the two-flop synchronizer u_csr.u_ack_sync back into clk_csr"
 
-# Held fields under the request and the acknowledge
+# Held access under the request
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr.u_port.hold_we", "u_csr.u_port.hold_addr", "u_csr.u_port.hold_wdata"]
-reason = "held stable by the register-port side while the request is high; the core latches them in the first cycle that its synchronized request is high"
+from = ["u_csr.u_port.held_write", "u_csr.u_port.held_word", "u_csr.u_port.held_data"]
+to = ["u_csr.u_core.access_write", "u_csr.u_core.access_word", "u_csr.u_core.access_data", "u_csr.u_core.admit_hold"]
+reason = "loaded on clk_csr at the edge that raises the request and held until the next request starts; the core takes them (and admit_hold decodes them) only in the first cycle that the synchronized request is high, at least one clk period after they changed"
 
+# Read data to the port
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from = ["u_csr.u_core.read_data"]
-reason = "loaded only by a performed read, before the core raises its acknowledge, and stable until the next request"
+to = ["csr_rdata"]
+reason = "the core's read-data register drives csr_rdata straight, with no register on clk_csr behind it; it loads only on a performed read, before the core raises its acknowledge, so it is stable from the rise of csr_ack until the next request, and the master samples it only while csr_ack is high"
 
 # Scan is added after synthesis
 [[inserted]]
