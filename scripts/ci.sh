@@ -1,7 +1,7 @@
 #!/bin/bash
-# Function checks, the flow through global placement, constraints and taps on
-# the placed database, and the floorplan and scan targets. Each step is
-# counted; the last line gives the totals.
+# Function checks, the reset and latency simulations, the flow through global
+# placement, constraints and taps on the placed database, and the floorplan
+# and scan targets. Each step is counted; the last line gives the totals.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -36,6 +36,10 @@ placed=build/flow/results/asap7/tmu/base/3_3_place_gp.odb
 
 step "function: lock, design, bench, coverage, mutants" \
   signoff_step build/ci/function.log signoff/tmu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
+step "four-state reset simulation" \
+  bash scripts/reset_sim.sh
+step "hit latency to the second tags" \
+  bash scripts/tag_latency.sh
 step "flow through global placement" \
   make gplace FLOW_THREADS=8
 step "constraints and taps on the placed database" \

@@ -1,0 +1,39 @@
+#!/bin/bash
+# Project checks of the targets that the sign-off command does not measure.
+# Usage: scripts/own_checks.sh   (OWN_ODB names another database than the final one)
+set -uo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+results=$root/build/flow/results/asap7/tmu/base
+design=${OWN_ODB:-$results/6_final.odb}
+floorplan=${OWN_FLOORPLAN_ODB:-$results/2_1_floorplan.odb}
+out=${OWN_OUT:-$root/build/own}
+mkdir -p "$out"
+cd "$root"
+
+failed=()
+check() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "$name PASS"
+  else
+    echo "$name FAIL (log: $out/$name.log)"
+    tail -n 5 "$out/$name.log"
+    failed+=("$name")
+  fi
+  grep -E "^FIGURE" "$out/$name.log" || true
+}
+
+check scan_shift bash scripts/scan_shift.sh "$design"
+check reset_sim bash scripts/reset_sim.sh
+check tag_latency bash scripts/tag_latency.sh
+check cell_figures env CELL_ODB="$design" CELL_FLOORPLAN_ODB="$floorplan" \
+  openroad -no_init -exit -threads 1 scripts/cell_figures.tcl
+check power bash scripts/power_windows.sh "$design"
+
+if [ ${#failed[@]} -ne 0 ]; then
+  echo "own checks: ${#failed[@]} failed: ${failed[*]}"
+  exit 1
+fi
+echo "own checks: all passed"

@@ -1,0 +1,461 @@
+// Hit latency from pix_in to the second cache's allocate stage
+`timescale 1ns/1ps
+
+module tmu_tag_tb;
+
+  localparam real PERIOD = 0.889;
+  localparam real CSR_PERIOD = 4.0;
+  localparam real DRIVE = 0.1;
+  localparam real CSR_DRIVE = 0.5;
+  localparam logic [15:0] REGISTER_ADDRESS [7] = '{16'h010, 16'h014, 16'h020, 16'h024, 16'h030, 16'h034, 16'h038};
+
+  // ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         clk_csr = 1'b0;
+  logic         rst_csr_n = 1'b0;
+  logic         pix_in_valid = 1'b0;
+  logic         pix_in_ready;
+  logic [111:0] pix_in_data = '0;
+  logic         pix_out_valid;
+  logic         pix_out_ready = 1'b1;
+  logic [31:0]  pix_out_data;
+  logic         l2_req_valid;
+  logic         l2_req_ready;
+  logic [39:0]  l2_req_data;
+  logic         l2_rsp_valid;
+  logic         l2_rsp_ready;
+  logic [255:0] l2_rsp_data;
+  logic         csr_req = 1'b0;
+  logic         csr_we = 1'b0;
+  logic [15:0]  csr_addr = '0;
+  logic [31:0]  csr_wdata = '0;
+  logic         csr_ack;
+  logic [31:0]  csr_rdata;
+  logic [7:0]   scan_out;
+
+  always #(PERIOD / 2.0) clk = !clk;
+
+  initial begin
+    #1.3;
+    forever #(CSR_PERIOD / 2.0) clk_csr = !clk_csr;
+  end
+
+  tmu dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .clk_csr       (clk_csr),
+    .rst_csr_n     (rst_csr_n),
+    .pix_in_valid  (pix_in_valid),
+    .pix_in_ready  (pix_in_ready),
+    .pix_in_data   (pix_in_data),
+    .pix_out_valid (pix_out_valid),
+    .pix_out_ready (pix_out_ready),
+    .pix_out_data  (pix_out_data),
+    .l2_req_valid  (l2_req_valid),
+    .l2_req_ready  (l2_req_ready),
+    .l2_req_data   (l2_req_data),
+    .l2_rsp_valid  (l2_rsp_valid),
+    .l2_rsp_ready  (l2_rsp_ready),
+    .l2_rsp_data   (l2_rsp_data),
+    .csr_req       (csr_req),
+    .csr_we        (csr_we),
+    .csr_addr      (csr_addr),
+    .csr_wdata     (csr_wdata),
+    .csr_ack       (csr_ack),
+    .csr_rdata     (csr_rdata),
+    .scan_en       (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (scan_out)
+  );
+
+  tmu_tb_l2 l2 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .l2_req_valid (l2_req_valid),
+    .l2_req_ready (l2_req_ready),
+    .l2_req_data  (l2_req_data),
+    .l2_rsp_valid (l2_rsp_valid),
+    .l2_rsp_ready (l2_rsp_ready),
+    .l2_rsp_data  (l2_rsp_data)
+  );
+
+  // settings
+  string case_folder = "tests/cases";
+  int    bound = 13;
+  int    cycle_limit = 400000;
+
+  int cycle = 0;
+  int errors = 0;
+
+  function automatic void report(string text);
+    errors++;
+    if (errors <= 10)
+      $display("ERROR %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  // case files
+
+  typedef struct {
+    string        label;
+    logic [223:0] registers;
+    int           first;
+    int           count;
+  } segment_t;
+
+  segment_t     segments[$];
+  logic [447:0] case_beats[$];
+  logic [127:0] case_results[$];
+
+  task automatic load_case(string name);
+    string path;
+    string header;
+    string word;
+    int file;
+    int code;
+    path = {case_folder, "/", name, ".txt"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "TAG FAIL cannot open %s", path);
+    end
+    code = $fgets(header, file);
+    forever begin
+      code = $fscanf(file, "%s", word);
+      if (code != 1) begin
+        $fatal(1, "TAG FAIL %s ends without 'end'", path);
+      end
+      if (word == "end")
+        break;
+      if (word == "mem") begin
+        logic [39:0] line;
+        logic [511:0] words;
+        code = $fscanf(file, "%h", line);
+        for (int index = 0; index < 16; index++) begin
+          logic [31:0] value;
+          code = $fscanf(file, "%h", value);
+          words[32 * index +: 32] = value;
+        end
+        l2.image[line] = words;
+      end else if (word == "seg") begin
+        segment_t segment;
+        code = $fscanf(file, "%s", segment.label);
+        segment.label = {name, ".", segment.label};
+        segment.registers = '0;
+        segment.first = case_beats.size();
+        segment.count = 0;
+        segments.push_back(segment);
+      end else if (word == "state") begin
+        for (int index = 0; index < 7; index++) begin
+          logic [31:0] value;
+          code = $fscanf(file, "%h", value);
+          segments[segments.size() - 1].registers[32 * index +: 32] = value;
+        end
+      end else if (word == "quad") begin
+        logic [447:0] beats;
+        logic [127:0] results;
+        for (int index = 0; index < 4; index++) begin
+          logic [111:0] value;
+          code = $fscanf(file, "%h", value);
+          beats[112 * index +: 112] = value;
+        end
+        for (int index = 0; index < 4; index++) begin
+          logic [31:0] value;
+          code = $fscanf(file, "%h", value);
+          results[32 * index +: 32] = value;
+        end
+        case_beats.push_back(beats);
+        case_results.push_back(results);
+        segments[segments.size() - 1].count++;
+      end else if (word == "drain") begin
+      end else if (word == "req") begin
+        logic [39:0] line;
+        int expected;
+        code = $fscanf(file, "%h %d", line, expected);
+      end else begin
+        $fatal(1, "TAG FAIL unknown record '%s' in %s", word, path);
+      end
+    end
+    $fclose(file);
+  endtask
+
+  function automatic int find_segment(string label);
+    foreach (segments[index])
+      if (segments[index].label == label)
+        return index;
+    $fatal(1, "TAG FAIL no segment %s", label);
+    return 0;
+  endfunction
+
+  // register port, four-phase on clk_csr
+
+  task automatic csr_write(logic [15:0] address, logic [31:0] value);
+    @(posedge clk_csr);
+    #(CSR_DRIVE);
+    csr_we = 1'b1;
+    csr_addr = address;
+    csr_wdata = value;
+    csr_req = 1'b1;
+    do
+      @(negedge clk_csr);
+    while (csr_ack !== 1'b1);
+    @(posedge clk_csr);
+    #(CSR_DRIVE);
+    csr_req = 1'b0;
+    do
+      @(negedge clk_csr);
+    while (csr_ack !== 1'b0);
+  endtask
+
+  task automatic apply_state(int segment);
+    for (int index = 0; index < 7; index++)
+      csr_write(REGISTER_ADDRESS[index], segments[segment].registers[32 * index +: 32]);
+  endtask
+
+  // pixel driver
+
+  logic [111:0] beat_queue[$];
+  logic [31:0]  expected_queue[$];
+  int           next_id = 0;
+  int           beat_index = 0;
+  bit           input_taken = 0;
+
+  function automatic void push_segment(int segment);
+    for (int quad = segments[segment].first; quad < segments[segment].first + segments[segment].count; quad++)
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        beat_queue.push_back(case_beats[quad][112 * pixel +: 112]);
+        expected_queue.push_back(case_results[quad][32 * pixel +: 32]);
+      end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    #(DRIVE);
+    if (input_taken) begin
+      void'(beat_queue.pop_front());
+      pix_in_valid = 1'b0;
+      beat_index = (beat_index + 1) % 4;
+      if (beat_index == 0)
+        next_id = (next_id + 1) % 32;
+    end
+    if (!pix_in_valid && beat_queue.size() > 0 && rst_n) begin
+      pix_in_data = beat_queue[0];
+      pix_in_data[100:96] = 5'(next_id);
+      pix_in_valid = 1'b1;
+    end
+  end
+
+  // Latency bookkeeping, per {quad ID, pixel}. Both events are sampled at the falling edge, so
+  // each count is the number of rising edges from the one that takes the beat to the one that
+  // ends the pixel's first cycle in the allocate stage (the specification's cycle number).
+  // Every pixel of the all-hit stream is held to the bound. In the streams with misses a pixel
+  // is held to it only if it did not park and no link or holding stage on the way to the second
+  // cache was stalled while it travelled, since a pixel queued behind a miss is not on the hit path.
+
+  localparam int STREAMS = 4;
+
+  string stream_name [STREAMS] = '{"cold", "hits", "env_cold", "random"};
+  bit    stream_bounded [STREAMS] = '{0, 1, 0, 0};
+  int    stream = 0;
+  int    stream_pixels [STREAMS] = '{default: 0};
+  int    stream_parked [STREAMS] = '{default: 0};
+  int    stream_max [STREAMS] = '{default: -1};
+  int    stream_max_unparked [STREAMS] = '{default: -1};
+  int    stream_max_output [STREAMS] = '{default: -1};
+  int    stream_clear [STREAMS] = '{default: 0};
+  int    stream_max_clear [STREAMS] = '{default: -1};
+
+  int    entry_cycle [128];
+  int    entry_stream [128];
+  int    entry_stalls [128];
+  bit    in_flight [128];
+  bit    reached [128];
+  bit    parked [128];
+  int    output_order[$];
+
+  int    measured = 0;
+  int    max_tag = -1;
+  int    max_lookup = -1;
+  int    over_bound = 0;
+  int    stalls = 0;
+  bit    stalled;
+
+  always @(negedge clk) begin
+    input_taken = 0;
+    if (rst_n) begin
+      stalled = (dut.px_valid && !dut.px_ready) || (dut.fp1_valid && !dut.fp1_ready)
+             || (dut.tx1_valid && !dut.tx1_ready) || (dut.ec_valid && !dut.ec_ready)
+             || (dut.fp2_valid && !dut.fp2_ready)
+             || (dut.u_fetch1.allocate_valid && !dut.u_fetch1.allocate_leave)
+             || (dut.u_fetch2.s1_valid && !dut.u_fetch2.advance);
+
+      // entry handshake
+      if (pix_in_valid && pix_in_ready === 1'b1) begin
+        int key;
+        key = {next_id[4:0], 2'(beat_index)};
+        if (in_flight[key])
+          report($sformatf("quad %0d pixel %0d entered twice", key >> 2, key & 3));
+        entry_cycle[key] = cycle;
+        entry_stream[key] = stream;
+        entry_stalls[key] = stalls;
+        in_flight[key] = 1;
+        reached[key] = 0;
+        parked[key] = 0;
+        output_order.push_back(key);
+        input_taken = 1;
+      end
+
+      // first-cache park
+      if (dut.u_fetch1.park === 1'b1)
+        parked[{dut.u_fetch1.allocate_quad, dut.u_fetch1.allocate_pixel}] = 1;
+
+      // second-cache tag lookup, one cycle ahead of the allocate stage
+      if (dut.u_fetch2.take === 1'b1) begin
+        int key;
+        key = {dut.u_fetch2.fp2_quad, dut.u_fetch2.fp2_pixel};
+        if (in_flight[key] && stream_bounded[entry_stream[key]] && cycle - entry_cycle[key] > max_lookup)
+          max_lookup = cycle - entry_cycle[key];
+      end
+
+      // second-cache allocate stage
+      if (dut.u_fetch2.s1_valid === 1'b1) begin
+        int key;
+        int latency;
+        int from;
+        bit clear;
+        key = dut.u_fetch2.s1_side[36:30];
+        if (!in_flight[key]) begin
+          report($sformatf("quad %0d pixel %0d in the allocate stage but not in flight", key >> 2, key & 3));
+        end else if (!reached[key]) begin
+          reached[key] = 1;
+          latency = cycle - entry_cycle[key];
+          from = entry_stream[key];
+          stream_pixels[from]++;
+          if (latency > stream_max[from])
+            stream_max[from] = latency;
+          clear = !parked[key] && stalls == entry_stalls[key];
+          if (parked[key])
+            stream_parked[from]++;
+          else if (latency > stream_max_unparked[from])
+            stream_max_unparked[from] = latency;
+          if (clear) begin
+            stream_clear[from]++;
+            if (latency > stream_max_clear[from])
+              stream_max_clear[from] = latency;
+          end
+          if (stream_bounded[from] || clear) begin
+            measured++;
+            if (latency > max_tag)
+              max_tag = latency;
+            if (latency > bound) begin
+              over_bound++;
+              if (over_bound <= 5)
+                $display("INFO %s: quad %0d pixel %0d reached the allocate stage %0d cycles after entry",
+                         stream_name[from], key >> 2, key & 3, latency);
+            end
+          end
+        end
+      end
+
+      // results, in quad order
+      if (pix_out_valid === 1'b1 && pix_out_ready) begin
+        int key;
+        if (output_order.size() == 0 || expected_queue.size() == 0) begin
+          report($sformatf("result %h with no pixel in flight", pix_out_data));
+        end else begin
+          key = output_order.pop_front();
+          if (pix_out_data !== expected_queue[0])
+            report($sformatf("quad %0d pixel %0d: expected %h, got %h", key >> 2, key & 3, expected_queue[0],
+                             pix_out_data));
+          void'(expected_queue.pop_front());
+          if (!reached[key])
+            report($sformatf("quad %0d pixel %0d left without passing the allocate stage", key >> 2, key & 3));
+          if (cycle - entry_cycle[key] > stream_max_output[entry_stream[key]])
+            stream_max_output[entry_stream[key]] = cycle - entry_cycle[key];
+          in_flight[key] = 0;
+        end
+      end
+
+      if (stalled)
+        stalls++;
+    end
+    if (cycle > cycle_limit) begin
+      $fatal(1, "TAG FAIL cycle limit reached in stream %s (%0d beats to send, %0d results outstanding)",
+             stream_name[stream], beat_queue.size(), output_order.size());
+    end
+  end
+
+  task automatic wait_idle();
+    while (beat_queue.size() > 0 || pix_in_valid || output_order.size() > 0)
+      @(posedge clk);
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic run_stream(int index, string segment_label, int passes = 1, bit invalidate = 0);
+    int segment;
+    segment = find_segment(segment_label);
+    stream = index;
+    for (int pass = 0; pass < passes; pass++) begin
+      if (invalidate)
+        csr_write(REGISTER_ADDRESS[2], segments[segment].registers[64 +: 32]);
+      push_segment(segment);
+      wait_idle();
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("cases=%s", case_folder));
+    void'($value$plusargs("bound=%d", bound));
+    load_case("workload");
+    load_case("random_state");
+
+    // both resets well past their minimum lengths
+    repeat (40) @(posedge clk);
+    #(DRIVE / 2);
+    rst_n = 1'b1;
+    @(posedge clk_csr);
+    #(CSR_DRIVE / 2);
+    rst_csr_n = 1'b1;
+    repeat (20) @(posedge clk);
+
+    // Cold caches, then the same quads four times with every fetch hitting, then twice more with
+    // the second cache emptied by an ENV_BASE write before each pass, so only the second cache misses.
+    l2.latency_min = 5;
+    l2.latency_max = 30;
+    apply_state(find_segment("workload.warm"));
+    run_stream(0, "workload.warm");
+    run_stream(1, "workload.warm", 4);
+    run_stream(2, "workload.warm", 2, 1);
+
+    // new textures and slow random L2 in every segment
+    l2.latency_max = 60;
+    l2.ready_percent = 70;
+    l2.check_duplicates = 0;
+    for (int index = 0; index < segments.size(); index++)
+      if (segments[index].label.substr(0, 12) == "random_state.") begin
+        apply_state(index);
+        run_stream(3, segments[index].label);
+      end
+
+    for (int index = 0; index < STREAMS; index++) begin
+      $display("INFO stream %s: %0d pixels, %0d parked, %0d unstalled; allocate stage at most %0d cycles after entry (unparked %0d, unstalled %0d), output at most %0d",
+               stream_name[index], stream_pixels[index], stream_parked[index], stream_clear[index],
+               stream_max[index], stream_max_unparked[index], stream_max_clear[index], stream_max_output[index]);
+    end
+    $display("FIGURE second_tag_pixels %0d", measured);
+    $display("FIGURE second_tag_lookup_cycles %0d", max_lookup);
+    $display("FIGURE second_tag_latency_cycles %0d", max_tag);
+    if (measured == 0)
+      report("no pixel measured");
+    if (max_tag > bound)
+      report($sformatf("%0d pixels reached the allocate stage more than %0d cycles after entry, at most %0d",
+                       over_bound, bound, max_tag));
+    if (l2.errors != 0)
+      report($sformatf("%0d L2 port errors", l2.errors));
+    if (errors != 0)
+      $display("TAG FAIL %0d errors", errors);
+    else
+      $display("TAG PASS");
+    $finish;
+  end
+
+endmodule
