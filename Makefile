@@ -2,8 +2,9 @@
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF_CONFIG := signoff/tmu.toml
+SIGNOFF_JOBS ?= 8
 
-.PHONY: all test ci model sim unit signoff views clean image
+.PHONY: all test ci model sim unit signoff own-checks views clean image
 
 all: place
 
@@ -29,6 +30,40 @@ unit:
 	bash tests/unit/fetch1/run.sh
 	bash tests/unit/fetch2/run.sh
 	python3 model/test_tmu_model.py
+
+# Whole sign-off of the level: the flow to GDS, the sign-off command in every
+# check and mode, and the project's own checks. Both parts run, and a failure
+# of either fails the target.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tmu $(SIGNOFF_ARGS) || status=1; \
+	bash scripts/own_checks.sh || status=1; \
+	exit $$status
+
+# Hand-off views for chip integration, from the final database unless
+# VIEWS_ODB is given. A database without wires, such as the clock-tree one,
+# needs VIEWS_PARASITICS=placement and gives no SPEF.
+VIEWS_DIR ?= $(ROOT)/build/views
+VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_PARASITICS ?= extract
+VIEWS_RUN = $(ORFS) NUM_CORES=4 run VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
+  VIEWS_PARASITICS=$(VIEWS_PARASITICS)
+views: $(if $(filter $(FLOW_RESULTS)/6_final.odb,$(VIEWS_ODB)),$(FLOW_STAMPS)/final.done)
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/tmu.gds
+	$(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/scripts/views.tcl RUN_LOG_NAME_STEM=views_layout
+	$(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/scripts/views_liberty.tcl RUN_LOG_NAME_STEM=views_slow VIEWS_CORNER=slow
+	$(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/scripts/views_liberty.tcl RUN_LOG_NAME_STEM=views_fast VIEWS_CORNER=fast
+	$(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/scripts/views_lef_check.tcl RUN_LOG_NAME_STEM=views_lef_check \
+	  VIEWS_LEF=$(abspath $(VIEWS_DIR))/tmu.lef VIEWS_NETLIST=$(abspath $(VIEWS_DIR))/tmu.v
+	VIEWS_SLOW_MODEL=$(VIEWS_DIR)/tmu_ss.lib VIEWS_FAST_MODEL=$(VIEWS_DIR)/tmu_ff.lib \
+	  sta -no_init -exit $(ROOT)/scripts/views_check.tcl
+
+# Own checks alone, on the final database unless OWN_ODB is given
+own-checks:
+	bash scripts/own_checks.sh
 
 clean: flow-clean
 	rm -rf build/signoff build/bench build/protocol

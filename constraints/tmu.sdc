@@ -56,7 +56,11 @@ if {$mode eq "func"} {
 # Drivers and loads
 # Each port is driven and loaded like a pin of a neighbouring block in the
 # shader cluster: a mid-size buffer, and one gate input plus a short route.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing models are written with port_drivers at 0, since the
+# chip's own timing adds the real drivers.
+if {![info exists ::port_drivers] || $::port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
