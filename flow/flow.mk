@@ -24,11 +24,13 @@ FLOW_SDC_INPUTS := $(FLOW_ROOT)/constraints/tmu.sdc
 FLOW_FLOORPLAN_INPUTS := $(FLOW_ROOT)/flow/layout.mk $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/macro_place.tcl \
   $(FLOW_ROOT)/flow/pdn.tcl $(FLOW_ROOT)/flow/set_rc.tcl
 FLOW_PLACE_INPUTS := $(FLOW_ROOT)/flow/pins.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl
-FLOW_CTS_INPUTS := $(FLOW_ROOT)/flow/pre_cts.tcl $(FLOW_ROOT)/flow/post_cts.tcl
+FLOW_CTS_INPUTS := $(FLOW_ROOT)/flow/pre_cts.tcl $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/flow/port_clock.tcl
+FLOW_GROUTE_INPUTS :=
 FLOW_ROUTE_INPUTS :=
+FLOW_ECO_INPUTS := $(FLOW_ROOT)/flow/eco.tcl
 FLOW_FINAL_INPUTS :=
 
-.PHONY: synth floorplan place gplace cts route final outline floorplan-check flow-clean flow-hash-force
+.PHONY: synth floorplan place gplace cts groute route eco final outline floorplan-check flow-clean flow-hash-force
 
 # Content stamps
 # A stage reruns when the content of its inputs changes, or when an earlier
@@ -76,14 +78,27 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/place.done $(FLOW_STAMPS)/cts.hash
 	$(ORFS) do-cts
 	touch $@
 
+# Global route with the flow's repair at global-route parasitics
+groute: $(FLOW_STAMPS)/groute.done
+$(FLOW_STAMPS)/groute.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/groute.hash
+	$(ORFS) do-5_1_grt
+	touch $@
+
 route: $(FLOW_STAMPS)/route.done
-$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/route.hash
-	$(ORFS) do-route
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/groute.done $(FLOW_STAMPS)/route.hash
+	$(ORFS) do-5_2_route do-5_3_fillcell
+	touch $@
+
+# Last repairs on the routed database; writes the flow's 5_route.odb
+eco: $(FLOW_STAMPS)/eco.done
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.hash
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 	touch $@
 
 final: $(FLOW_STAMPS)/final.done
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/final.hash
-	$(ORFS) do-finish
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.done $(FLOW_STAMPS)/final.hash
+	$(ORFS) do-finish do-gds
 	touch $@
 
 # Outline from the synthesized netlist

@@ -27,3 +27,7 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final
+# The register files' kit GDS is empty.
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,5 +1,5 @@
-# After the tree: macros join the flops' tree, port delays move to the mean
-# clock arrival, then repair
+# After the tree: macros join the flops' tree, port registers move toward the
+# mean clock arrival, port delays follow it, then repair
 
 # Each macro clock pin goes on the leaf net of its own clock that is driven
 # nearest to it, so it is clocked like the flops around it.
@@ -57,9 +57,16 @@ foreach entry $::macro_clock_pins {
 }
 
 
+# Port registers that the tree clocks late are pulled toward the mean, at
+# the slow corner, where the offsets are largest.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(TMU_FLOW)/port_clock.tcl
+port_clock_pull_in slow
+
 # The SDC counts port budgets from the registers' mean arrival once the tree
 # exists, so it is read again here and timing is repaired against it.
-set ::clock_tree_built 1
 source $::env(TMU_SDC)
 
 estimate_parasitics -placement
