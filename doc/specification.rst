@@ -1294,5 +1294,52 @@ gate is open. In operation neither changes a result or a handshake, so no port c
   proof starts from all zeros without a reset and finds a difference in its first frame, so it does
   not remove this mutant.
 
-Not run yet: gate-level simulation of the synthesized and final netlists, and the short four-state
-reset simulation.
+Project checks
+--------------
+
+Five scripts cover the targets that the sign-off command does not measure, and
+``scripts/own_checks.sh`` (``make own-checks``) runs them all on the final database. Each prints its
+figures as ``FIGURE`` lines and fails on a miss, a missing tool or file, or a run that does not end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - script
+     - what it checks
+     - bar
+   * - ``scan_shift.sh``
+     - Traces every chain from ``scan_out`` back to ``scan_in`` in the netlist, checks that every flop
+       is a scan flop on exactly one chain and that every SE pin, clock gates included, comes from
+       ``scan_en``, then shifts every chain with ``scan_en`` high and both clocks at 200 MHz (zeros, a
+       walking one and a random pattern twice the chain's length). The delay and inversion seen at
+       each ``scan_out`` must equal the traced length and the parity of its SDFH outputs.
+     - every bit
+   * - ``reset_sim.sh``
+     - Icarus, every flop at X, both resets held for their minimum lengths from power-up, data inputs
+       X while their valid or request is low. ``pix_in_ready``, ``pix_out_valid``, ``l2_req_valid``,
+       ``l2_rsp_ready`` and ``scan_out`` must be 0 or 1 at every falling ``clk`` edge from the sixth
+       rising edge of the reset on, and ``csr_ack`` from the fourth ``clk_csr`` edge, through register
+       accesses and eight quads. Data outputs are checked only while their valid or a read's
+       acknowledge is high. Icarus cannot compile concurrent assertions, so this run leaves them out.
+     - no X or Z
+   * - ``tag_latency.sh``
+     - Counts, for every pixel of an all-hit stream and for every pixel of three streams with misses
+       that neither parked nor met a stall, the edges from its entry to the end of its first cycle in
+       the second cache's allocate stage (``second_tag_latency_cycles``).
+     - at most 13
+   * - ``cell_figures.tcl``
+     - Utilization on the floorplan after the scan swap (standard cells and macros over the core,
+       taps left out), and the share of ``_SL`` cells among the standard cells of the final database
+       (taps, fill and decaps left out).
+     - 53% +-1, SLVT at most 35%
+   * - ``power_windows.sh``
+     - Runs ``+test=workload`` on the netlist with cell models made from the kit's Liberty functions,
+       dumps the full-load window (``load_start_ns`` to ``load_end_ns``) and the idle window
+       (``idle_start_ns`` to ``idle_end_ns``) each in a run of its own, and reports standard-cell power
+       for each at the typical corner with the functional constraints and the database's parasitics.
+       Macro power is printed and left out of the ratio.
+     - idle at most 15% of load
+
+The simulations have no delays, so glitch power is not counted. The scan check shows connectivity
+only, and shift timing is left to the shift mode of sign-off timing.

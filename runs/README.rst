@@ -68,6 +68,16 @@ stage did not produce the figure.
      - -
      - 14,663 (+7.2%, 5,057 hold buffers)
 
+   * - r06
+     - RTL of 3b089c0; late port registers pulled to the mean after the tree
+     - global route with repair
+     - -10.4
+     - -74.0
+     - +10.0
+     - 0
+     - -
+     - 14,843 / 62% (6,859 hold buffers)
+
 Records:
 
 - ``r01_first_netlist.rst``: the first netlist, and why the arithmetic units were rewritten.
@@ -75,3 +85,4 @@ Records:
 - ``r03_cts_trial.rst``: the first clock tree, and what it showed.
 - ``r04_placement.rst``: the placement that the README's figures come from.
 - ``r05_cts_gates.rst``: the clock tree after the clock-gate change.
+- ``r06_port_clock.rst``: late port registers, and the delay buffers taken out above them.

@@ -78,6 +78,17 @@ from = ["u_csr.u_core.read_data"]
 to = ["csr_rdata"]
 reason = "the core's read-data register drives csr_rdata straight, with no register on clk_csr behind it; it loads only on a performed read, before the core raises its acknowledge, so it is stable from the rise of csr_ack until the next request, and the master samples it only while csr_ack is high"
 
+# Ports that the interface specification leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["l2_req_data[33]", "l2_req_data[34]", "l2_req_data[35]", "l2_req_data[36]", "l2_req_data[37]", "l2_req_data[38]", "l2_req_data[39]"]
+reason = "a line address is at most 2^32 - 1 + 2^18, so the top seven bits of the 40-bit request are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]", "pix_in_data[102]", "pix_in_data[103]", "pix_in_data[104]", "pix_in_data[105]", "pix_in_data[106]", "pix_in_data[107]", "pix_in_data[108]", "pix_in_data[109]", "pix_in_data[110]", "pix_in_data[111]"]
+reason = "register addresses are word aligned, so csr_addr[1:0] is ignored, and beat bits 111:102 are reserved"
+
 # Scan is added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
