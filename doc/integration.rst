@@ -11,7 +11,7 @@ specified in the Lapua-TMU interface.
 Views
 =====
 
-The repository's Makefile builds every view from a clean checkout.
+``make views`` builds every view from the final database into ``build/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -24,22 +24,27 @@ The repository's Makefile builds every view from a clean checkout.
    * - LEF
      - outline, pins, obstructions on every routing layer, supply pins on M9
    * - Liberty
-     - timing model at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), with the clock insertion delay
+     - timing models ``tmu_ss.lib`` (0.63 V, 100 C) and ``tmu_ff.lib`` (0.77 V, 0 C), each written in
+       a session with only its own corner loaded, clocks propagated and no driving cell on the ports
    * - netlist
-     - routed Verilog netlist with the scan chains
+     - routed Verilog netlist with the scan chains, without taps, fill and decaps
    * - SPEF
-     - extracted parasitics of the routed block
+     - parasitics of the routed block, extracted with the kit's rules (one set, which serves both
+       corners)
    * - SDC
-     - the block's constraints for the ``func`` and ``shift`` modes
+     - the ``func`` constraints as timed after the tree, written as plain SDC; both modes stand in
+       ``constraints/tmu.sdc``
 
-Timing figures in the Liberty models rest on the kit's typical-only SRAM views, derated by 10%, and
-are estimates for that reason.
+Timing figures in the Liberty models rest on the kit's typical-only SRAM views and are estimates for
+that reason. The models leave out the 5% OCV derates and the SRAMs' 10% derate that sign-off applies,
+and give the late clock-to-output value only, so a chip's hold check on these arcs should keep some
+margin. They cover the ``func`` mode, and ``scan_en`` has no arcs.
 
 
 Placement and pins
 ==================
 
-The core is about 170 x 113 um. In R0 the pins are placed as follows:
+The die is 191.862 x 128.52 um (24,658 um2) with the core 1.08 um inside it on every side. In R0 the pins are placed as follows:
 
 .. list-table::
    :header-rows: 1
