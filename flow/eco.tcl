@@ -1,7 +1,14 @@
 # Last repairs on the routed database
 
+# Only the threshold voltage of a cell is changed here, which keeps its
+# outline and pins, so every wire stays as routed and no cell moves.
+# A first version that inserted hold buffers and routed their nets again in
+# the same session left the detailed router with over a million violations
+# (run r07), so buffers are left to the stages before routing.
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_route.odb"}]
 
 # Constraints
 # Port budgets follow the routed tree, so the SDC is read again.
@@ -12,92 +19,86 @@ set_propagated_clock [all_clocks]
 # Parasitics from the routed wires
 # One extraction, read into each corner on its own: a single read_spef
 # leaves the fast corner with the slow one's wire delays.
-proc read_routed_parasitics {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 
 proc report_slack {label} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
-  utl::info FLW 940 [format "%s: setup %.1f ps, hold %.1f ps, setup TNS %.1f ps" $label \
-    [expr {$setup * 1e12}] [expr {$hold * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+  utl::info FLW 940 [format "%s: setup %.1f ps, hold %.1f ps, setup TNS %.1f ps, hold TNS %.1f ps" $label \
+    [expr {$setup * 1e12}] [expr {$hold * 1e12}] \
+    [expr {[sta::total_negative_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
   return [list $setup $hold]
 }
 
-read_routed_parasitics 5_4_eco_before
 lassign [report_slack "routed"] setup hold
 
-set block [ord::get_db_block]
-if {$setup >= 0 && $hold >= 0} {
-  utl::info FLW 941 "no violations; the routed database is kept as it is"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  exit
+# Swaps within a footprint
+# Each cell of a failing path, from the endpoint back, goes to the faster
+# (setup) or slower (hold) threshold voltage of its footprint, and keeps it
+# only if the failing side improves and the other stays met or no worse.
+# The resizer's own repair_timing -match_cell_footprint stopped with a
+# segmentation fault on this database.
+proc vt_variant {master_name side} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master_name -> base vt]} { return "" }
+  set next [dict get [expr {$side eq "max" ? {R L L SL SL {}} : {SL L L R R {}}}] $vt]
+  if {$next eq ""} { return "" }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
 }
 
-# Cells as routed
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# Repair
-# Fillers come out first so that new and resized cells find room. Cells as
-# routed are locked through legalization, so only new and resized ones move.
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -hold \
-  -setup_margin 0 \
-  -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -skip_pin_swap
-
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc vt_repair {side} {
+  set other [expr {$side eq "max" ? "min" : "max"}]
+  set swapped 0
+  foreach round {1 2 3 4} {
+    # Paths go stale with the first swap, so their cells are listed first.
+    set paths [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+    if {[llength $paths] == 0} break
+    set path_cells {}
+    foreach path $paths {
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+          lappend cells [get_full_name [get_cells -of_objects $pin]]
+        }
+      }
+      lappend path_cells [lreverse $cells]
+    }
+    foreach cells $path_cells {
+      foreach name $cells {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} continue
+        set old [$inst getMaster]
+        if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$old getName]] || [$old isBlock]} continue
+        set new [vt_variant [$old getName] $side]
+        if {$new eq "" || $new eq "NULL"} continue
+        set before [sta::worst_slack_cmd $side]
+        set before_other [sta::worst_slack_cmd $other]
+        set before_tns [sta::total_negative_slack_cmd $side]
+        $inst swapMaster $new
+        set after [sta::worst_slack_cmd $side]
+        set after_other [sta::worst_slack_cmd $other]
+        set after_tns [sta::total_negative_slack_cmd $side]
+        if {($after_other < 0 && $after_other < $before_other) || $after < $before
+            || ($after == $before && $after_tns <= $before_tns)} {
+          $inst swapMaster $old
+        } else {
+          incr swapped
+        }
+      }
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  return $swapped
 }
 
-# Nets of every new, resized or moved cell are routed again.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set changed [$net getName] $net
-  }
-}
-foreach net [dict values $changed] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-utl::info FLW 942 "[dict size $changed] nets routed again"
-global_route -end_incremental
+set swapped_setup [vt_repair max]
+report_slack "setup swaps"
+set swapped_hold [vt_repair min]
+utl::info FLW 943 "$swapped_setup cells swapped for setup, $swapped_hold for hold"
 
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-read_routed_parasitics 5_4_eco_after
 report_slack "after repair"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$output

@@ -78,6 +78,16 @@ stage did not produce the figure.
      - -
      - 14,843 / 62% (6,859 hold buffers)
 
+   * - r07
+     - r06 global route; threshold-voltage swaps on the routed database (``flow/eco.tcl``)
+     - detailed route, repair, fill, GDS
+     - +0.4 (-11.0 routed)
+     - 0 (-62.2 routed)
+     - 0.0 (-4.8 routed)
+     - 0
+     - 0
+     - see README
+
 Records:
 
 - ``r01_first_netlist.rst``: the first netlist, and why the arithmetic units were rewritten.
@@ -86,3 +96,4 @@ Records:
 - ``r04_placement.rst``: the placement that the README's figures come from.
 - ``r05_cts_gates.rst``: the clock tree after the clock-gate change.
 - ``r06_port_clock.rst``: late port registers, and the delay buffers taken out above them.
+- ``r07_route.rst``: the first detailed route, and the repair on the routed database.
