@@ -77,6 +77,10 @@ wait $idle_job || fail "idle window run, see $work/idle.log"
 grep -q "^DUMP .* to " "$work/load.log" || fail "load window run ended early, see $work/load.log"
 grep -q "^DUMP .* to " "$work/idle.log" || fail "idle window run ended early, see $work/idle.log"
 
+# Dumps as OpenSTA reads them
+python3 "$root/scripts/vcd_reals.py" "$work/load.vcd" || fail "load dump"
+python3 "$root/scripts/vcd_reals.py" "$work/idle.vcd" || fail "idle dump"
+
 # Power of both windows
 POWER_DB=$design \
 POWER_SDC=$root/constraints/tmu.sdc \
