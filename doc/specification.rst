@@ -903,6 +903,12 @@ The coordinates are those of the plan's 170 um core. The floorplan scripts scale
 width that the flow sets from the netlist after the scan swap, which is 189.70 x 126.36 um for the
 netlist in `Sizing`_.
 
+The RTL is frozen at the RTL of commit 3b089c0, and the outline with it. The die is 191.862 x 128.52 um
+(24,658 um2) and the core 189.702 x 126.36 um (23,971 um2), 1.08 um inside the die on every side.
+Standard cells and macros take 53.70% of the core on the floorplan after the scan swap
+(``scripts/cell_figures.tcl``). A later change of the RTL needs a reason from a report, a review or a
+failing test, and goes in as an ECO if the database is to be kept.
+
 Macros are placed in R0 or MY only, turning the pin edge toward their logic, with at least 10 um of
 channel at every pin edge for hold buffers. The floorplan script finds macros and pins by query, and a
 CI script (``scripts/check_floorplan.tcl``) holds the placed design to this table: macros inside their

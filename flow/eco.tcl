@@ -8,7 +8,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
-set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_route.odb"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_4_eco_swaps.tcl"}]
 
 # Constraints
 # Port budgets follow the routed tree, so the SDC is read again.
@@ -18,12 +18,21 @@ set_propagated_clock [all_clocks]
 
 # Parasitics from the routed wires
 # One extraction, read into each corner on its own: a single read_spef
-# leaves the fast corner with the slow one's wire delays.
+# leaves the fast corner with the slow one's wire delays. Extraction drops
+# the router's patch wires from the database in memory, and a database
+# written after it broke the minimum-area and via-enclosure rules (r07), so
+# this session writes only its list of swaps, and flow/eco_apply.tcl makes
+# them on the routed database.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+
+set routed_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
 }
 
 proc report_slack {label} {
@@ -95,10 +104,124 @@ proc vt_repair {side} {
   return $swapped
 }
 
+# Setup margin on port paths
+# Sign-off's own extraction put the mean clock arrival 17 ps later than the
+# flow's (r07), which moves every port budget by as much, and a session with
+# both corners loaded sees port paths some more ps better. Port paths within
+# the margin get the same swaps, each kept only if its endpoint gains and
+# hold stays met.
+proc vt_margin {margin} {
+  set swapped 0
+  set inputs [get_ports {pix_* l2_* csr_*} -filter "direction == input"]
+  set outputs [get_ports {pix_* l2_* csr_*} -filter "direction == output"]
+  foreach round {1 2 3 4} {
+    # A search frees the paths of the one before, so each list is read at once.
+    set path_cells {}
+    foreach search [list [list -from $inputs] [list -to $outputs]] {
+      set paths [find_timing_paths {*}$search -path_delay max -slack_max $margin \
+        -group_path_count 200 -endpoint_path_count 1]
+      foreach path $paths {
+        set end [get_property $path endpoint]
+        set endpoint [list [expr {[get_property $end is_port] ? "get_ports" : "get_pins"}] [get_full_name $end]]
+        set cells {}
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+            lappend cells [get_full_name [get_cells -of_objects $pin]]
+          }
+        }
+        lappend path_cells [list $endpoint [lreverse $cells]]
+      }
+    }
+    utl::info FLW 947 "round $round: [llength $path_cells] port paths within [format %g $margin] ps"
+    if {[llength $path_cells] == 0} break
+    set changed 0
+    foreach entry $path_cells {
+      lassign $entry endpoint cells
+      set pin [[lindex $endpoint 0] [lindex $endpoint 1]]
+      if {[catch {get_property $pin slack_max}]} continue
+      foreach name $cells {
+        if {[get_property $pin slack_max] >= $margin} break
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} continue
+        set old [$inst getMaster]
+        if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$old getName]] || [$old isBlock]} continue
+        set new [vt_variant [$old getName] max]
+        if {$new eq "" || $new eq "NULL"} continue
+        set before [get_property $pin slack_max]
+        set before_hold [sta::worst_slack_cmd min]
+        set before_setup [sta::worst_slack_cmd max]
+        $inst swapMaster $new
+        set after [get_property $pin slack_max]
+        set after_hold [sta::worst_slack_cmd min]
+        set after_setup [sta::worst_slack_cmd max]
+        if {$after <= $before || ($after_hold < 0 && $after_hold < $before_hold) || $after_setup < $before_setup} {
+          $inst swapMaster $old
+        } else {
+          incr swapped
+          incr changed
+        }
+      }
+    }
+    if {$changed == 0} break
+  }
+  return $swapped
+}
+
 set swapped_setup [vt_repair max]
+incr swapped_setup [vt_margin 30]
 report_slack "setup swaps"
 set swapped_hold [vt_repair min]
+
+# Slew margin
+# Sign-off's extraction gave scan-enable pins 336 ps at SS against the 320 ps
+# limit where the flow saw them inside it (r07). Drivers of pins above 280 ps
+# go to the fastest threshold voltage of their footprint while hold stays met.
+set_max_transition 280 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set drivers {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+set swapped_slew 0
+foreach name [dict keys $drivers] {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} continue
+  set old [$inst getMaster]
+  set fastest $old
+  while {[set next [vt_variant [$fastest getName] max]] ne "" && $next ne "NULL"} {
+    set fastest $next
+  }
+  if {$fastest eq $old} continue
+  set before_hold [sta::worst_slack_cmd min]
+  $inst swapMaster $fastest
+  if {[sta::worst_slack_cmd min] < 0 && [sta::worst_slack_cmd min] < $before_hold} {
+    $inst swapMaster $old
+  } else {
+    incr swapped_slew
+  }
+}
+utl::info FLW 944 "[dict size $drivers] drivers of pins over 280 ps, $swapped_slew set faster"
 utl::info FLW 943 "$swapped_setup cells swapped for setup, $swapped_hold for hold"
 
 report_slack "after repair"
-orfs_write_db $::env(RESULTS_DIR)/$output
+
+# Swaps for flow/eco_apply.tcl
+set swaps [open $::env(RESULTS_DIR)/$output w]
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $routed_masters [$inst getName]] ne $master} {
+    puts $swaps [list eco_swap [$inst getName] $master]
+    incr count
+  }
+}
+close $swaps
+utl::info FLW 945 "$count swaps written to $output"

@@ -27,7 +27,7 @@ FLOW_PLACE_INPUTS := $(FLOW_ROOT)/flow/pins.tcl $(FLOW_ROOT)/flow/scan_stitch.tc
 FLOW_CTS_INPUTS := $(FLOW_ROOT)/flow/pre_cts.tcl $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/flow/port_clock.tcl
 FLOW_GROUTE_INPUTS :=
 FLOW_ROUTE_INPUTS :=
-FLOW_ECO_INPUTS := $(FLOW_ROOT)/flow/eco.tcl
+FLOW_ECO_INPUTS := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_apply.tcl
 FLOW_FINAL_INPUTS :=
 
 .PHONY: synth floorplan place gplace cts groute route eco final outline floorplan-check flow-clean flow-hash-force
@@ -93,6 +93,7 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/groute.done $(FLOW_STAMPS)/route.hash
 eco: $(FLOW_STAMPS)/eco.done
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.hash
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 	touch $@
 
