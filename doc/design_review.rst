@@ -163,9 +163,9 @@ bench, coverage and mutants checks, whose results are in the specification (Veri
        ``u_addr1``.
      - Local registered copies of the size and clamp bits next to the shifters and the wrap logic
        (their lag is AR-1).
-     - runs r02 and r05 (``runs/``), sign-off timing
-     - open: r02 placed ``u_addr1`` at +8.3 ps and r05 the whole design at -3.2 ps after the clock
-       tree. Sign-off timing with extracted parasitics is not run yet
+     - runs r02, r05 and r07 (``runs/``), sign-off timing
+     - covered: in run r07 every ``u_addr1`` endpoint meets setup at SS with extracted parasitics;
+       the one setup miss of that run is on an L2 port input
    * - AR-3
      - medium
      - The second cache compares its tags in its own first cycle (12), from the ``tmu_addr2`` output
@@ -173,10 +173,10 @@ bench, coverage and mutants checks, whose results are in the specification (Veri
        ``TEXELS_PER_CLOCK`` = 2 it would be in cycle 14.
      - None needed at 4, the value that ships (DR-11). Any cycle added ahead of ``tmu_fetch2`` breaks
        the bound.
-     - ``+test=workload`` latency figure to the output, and a measure of the cycle in which a pixel
-       reaches the allocate stage
-     - open: ``workload`` measures 23 of 24 cycles to the output, but no run measures the cycle of the
-       allocate stage, which rests on the pipeline table
+     - ``+test=workload`` latency figure to the output, and ``scripts/tag_latency.sh``, which counts
+       the cycle in which each pixel reaches the allocate stage
+     - covered: ``workload`` measures 23 of 24 cycles to the output and ``tag_latency.sh`` 13 of 13
+       to the allocate stage, over 3,015 pixels
    * - AR-4
      - high
      - A beat waits in the input skid of ``tmu_fetch2`` behind a held pixel, with the hit vector

@@ -80,13 +80,13 @@ stage did not produce the figure.
 
    * - r07
      - r06 global route; threshold-voltage swaps on the routed database (``flow/eco.tcl``)
-     - detailed route, repair, fill, GDS
-     - +0.4 (-11.0 routed)
-     - 0 (-62.2 routed)
-     - 0.0 (-4.8 routed)
+     - GDS and two whole sign-off runs
+     - -8.6 (sign-off; -11.0 routed)
+     - -8.6 (sign-off; -62.2 routed)
+     - +0.46 (sign-off; -4.8 routed)
      - 0
      - 0
-     - see README
+     - 14,736 (12,465 cells, 2,271 macros) / 61.9%; 89,407 cells
 
 Records:
 
@@ -96,4 +96,7 @@ Records:
 - ``r04_placement.rst``: the placement that the README's figures come from.
 - ``r05_cts_gates.rst``: the clock tree after the clock-gate change.
 - ``r06_port_clock.rst``: late port registers, and the delay buffers taken out above them.
-- ``r07_route.rst``: the first detailed route, and the repair on the routed database.
+- ``r07_route.rst``: the first detailed route, the repair on the routed database, and the first two
+  whole sign-off runs.
+
+``signoff.csv`` holds the main figures of the last whole run, as ``signoff run --record`` wrote them.
