@@ -19,9 +19,9 @@ other cells are grey and the ten macros dark.
 The design is **not signed off**. The RTL is frozen at commit 3b089c0 with a die of 191.862 x
 128.52 um (24,658 um2). Run r07 took it through routing to GDS, and `make signoff` ran the whole
 `signoff run` (both modes, SS, TT and FF, extracted parasitics) and the project's own checks on it.
-The verdict is SIGNOFF FAIL with four checks open, each listed in `signoff/pending`: static IR drop,
-one setup endpoint, the clock slew at four register pins and the slew at ten scan-enable pins. Every
-other check passes or does not apply. The figures below come from run r07 (flow scripts of commit
+Its verdict is SIGNOFF OPEN: four checks fail, and each stands in `signoff/pending` with its figure
+(static IR drop, one setup endpoint, the clock slew at four register pins and the slew at ten
+scan-enable pins). The 24 other checks pass, six do not apply, and every own check passes. The figures below come from run r07 (flow scripts of commit
 7efa701, RTL of 3b089c0). Timing and power rest on the typical-only SRAM views (derated by 10% for
 timing), so those figures are estimates.
 
