@@ -127,13 +127,12 @@ set_false_path -hold -from [get_ports rst_csr_n]
 # request can be seen.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_csr] -to [get_clocks clk]
 
-# The acknowledge and the read data must settle within one register-port
-# period. For csr_rdata, driven from the core's read-data register, this
-# leaves the port's 2 ns output budget after the output delay.
+# The core's acknowledge and read data must settle within one register-port
+# period, ahead of the synchronizer and the read-data port register.
 set_max_delay $csr_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_csr]
 
 # Hold between asynchronous clocks has no fixed edge pair to check. It is cut
-# only into registers, so csr_rdata keeps its port hold check. The flow swaps
+# only into registers; every output is driven by a register of its own clock. The flow swaps
 # every flop for its scan twin, which would empty a list of registers read
 # before the swap, so there the cut is by clock.
 if {$mode eq "flow"} {

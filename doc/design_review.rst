@@ -9,11 +9,23 @@ cycle, a four-stage ``tmu_fetch2`` whose own first cycle compares the tags, and 
 cycle after the bank read in both caches. They were worked through in the same way, and AR-1 to AR-5
 give the cases. Where a case does not fail, the fix column gives the reason.
 
+The three changes were then reviewed again by reading, independently of their design, against the
+requirements, the specification, the interface and the RTL, and no serious fault was found. The cases
+worked include a BUMP_FORMAT write with the next quad waiting (AR-1), a held pixel allocating in two
+classes in successive cycles with a beat in the skid (AR-4), a take of a way in the cycle after its last
+read (AR-5), and the count bounds: at most 10 holders of a second-cache way, under 15, and at most 128
+of a first-cache line, under 255 (AR-5). R-1 came from reading the RTL's register port, and ST-1 from
+sign-off timing of run r07.
+
 Each row names the test or run that covers it. Tests are testbench runs selected with ``+test=NAME``,
 unit cases are runs of the unit benches in ``tests/unit``, and ``make model`` runs the protocol models
-described in the Lapua-TMU specification (Protocol models). The status gives the outcome of the last
-run of each. Every testbench run named below passed on the current RTL in one sign-off run of the
-bench, coverage and mutants checks, whose results are in the specification (Verification).
+described in the Lapua-TMU specification (Protocol models). The hit-latency bench
+(``scripts/tag_latency.sh``, in CI) looks inside the block, which the sign-off bench may not. Besides
+the latency it holds every unit's root clock gate open by the cycle after work reaches the unit and
+closed from four cycles after the block drains, bounds the reference counts, and counts the allocate
+cases that AR-4 and AR-5 name. The status gives the outcome of the last run of each. Every testbench
+run named below passed on the current RTL in one sign-off run of the bench, coverage and mutants
+checks, whose results are in the specification (Verification).
 
 .. list-table::
    :header-rows: 1
@@ -66,9 +78,13 @@ bench, coverage and mutants checks, whose results are in the specification (Veri
        A unit reset flop behind its own closed gate never reset the unit.
      - The input register, beat counter, admission logic, L2 return register, synchronizers and reset
        flops are on the ungated branch, and every root gate's enable includes reset.
-     - ``+test=idle_wake``, gate-level simulation and the four-state reset simulation
-     - bench part covered: ``idle_wake`` passes. Gate-level simulation and the four-state reset
-       simulation are not run yet
+     - ``+test=idle_wake``, gate-level simulation (sign-off ``gatesim``, in ``make signoff``), the
+       four-state reset simulation (``scripts/reset_sim.sh``, in CI and in ``scripts/own_checks.sh``)
+       and the root-gate checks of the hit-latency bench
+     - covered: ``idle_wake`` passes, the four-state reset simulation passes with no control output
+       unknown after reset, and the root gates open within one cycle of work and close within two
+       cycles of the drain. Gate-level simulation passed from random starts on the synthesized and
+       final netlists of run r07 (RTL of commit 3b089c0) and has not been run since R-1 and ST-1
    * - DR-6
      - high
      - A register-port reset during a write that waited for the drain left the core holding the write.
@@ -176,7 +192,7 @@ bench, coverage and mutants checks, whose results are in the specification (Veri
      - ``+test=workload`` latency figure to the output, and ``scripts/tag_latency.sh``, which counts
        the cycle in which each pixel reaches the allocate stage
      - covered: ``workload`` measures 23 of 24 cycles to the output and ``tag_latency.sh`` 13 of 13
-       to the allocate stage, over 3,015 pixels
+       to the allocate stage, over 3,747 pixels
    * - AR-4
      - high
      - A beat waits in the input skid of ``tmu_fetch2`` behind a held pixel, with the hit vector
@@ -187,8 +203,14 @@ bench, coverage and mutants checks, whose results are in the specification (Veri
        its same-set and same-block flags taken against the allocate stage's pixel when the beat
        enters. ``allocate.m`` computes a waiting pixel's vector as it enters the allocate stage, so it
        does not check this patch.
-     - unit cases ``skid_patch`` and ``random`` of the second-cache bench, assertion one way a block
-     - covered: both unit cases pass, and the assertion holds in them and in every testbench run
+     - unit cases ``skid_patch`` and ``random`` of the second-cache bench, assertion one way a block,
+       and ``+test=set_full_hold`` (its ``held_pair`` segment). There a pixel waits for a way in two
+       classes whose ways free in successive cycles, the next pixel needs the same two blocks from
+       the skid, and each new block must be requested once
+     - covered: both unit cases and ``set_full_hold`` pass, and the assertion holds in every run. The
+       hit-latency bench reaches the case 8 times in ``held_pair``. Without the skid's patch (a scratch
+       copy of the RTL) ``held_pair`` alone fails on the assertion, and with assertions off on a
+       second request for a line still outstanding
    * - AR-5
      - medium
      - Pixel A's bank read, issued in cycle t, holds the last reference to a way, and pixel B in the
@@ -202,7 +224,65 @@ bench, coverage and mutants checks, whose results are in the specification (Veri
        passed the queue depth plus two.
      - ``make model`` with the later release (both zero tests in ``allocate.m``, and ``messages.m``),
        unit cases ``random`` of both cache benches, ``+test=set_full_hold`` (its release segment),
-       assertions count never wraps and victim never waits for its fill
+       assertions count never wraps and victim never waits for its fill, and the count bounds of the
+       hit-latency bench (at most 128 on a first-cache line, and 11 on a second-cache way with the
+       pending release)
      - covered: the models pass, and so do the unit cases, with 3,076 releases into a waiting class
        and 646 hits on released lines in the first cache and 393 takes and releases of one way in a
-       cycle in the second
+       cycle in the second. The hit-latency bench sees 118 ways taken in the cycle after their last
+       read, and counts of at most 70 and 9
+   * - R-1
+     - medium
+     - ``csr_rdata`` came straight from the core's read-data register on ``clk``, so an output timed
+       on ``clk_csr`` was launched by an asynchronous clock. Its budget held only through a maximum
+       delay between the clocks, and the crossing could not be declared as qualified.
+     - A port register on ``clk_csr`` loads the read data at the edge that raises ``csr_ack``, when
+       the synchronized acknowledge is first seen under the request. The core's register has then been
+       stable for two synchronizer stages, and no cycle is added.
+     - ``+test=registers``: reads sampled in the first ``clk_csr`` cycle of ``csr_ack``, each followed
+       at once by a read of another register or a write of the one just read, and the ``csr_rdata``
+       stability monitor in every run
+     - covered: ``registers`` passes. With the port register loading one ``clk_csr`` edge late (a
+       scratch copy of the RTL) the case fails at its first read. The sign-off crossing check has not
+       been run since the change
+   * - ST-1
+     - medium
+     - Sign-off timing of run r07 found setup -8.6 ps from the input ``l2_rsp_valid`` into the enable
+       of the L2 fill register's clock gate. The return registers loaded only on an accepted beat, so
+       an input port reached a gate whose clock arrives ahead of the mean that the port budget counts
+       from.
+     - The return registers (``fill_data``, ``fill_beat``, ``fill_cache``, ``fill_slot``) load in every
+       cycle in which ``l2_rsp_ready`` is high and a line is outstanding, so registers alone enable
+       their gate. The caches read them only under ``fill_valid``.
+     - every testbench run (all of them fill lines), coverage and mutants, sign-off timing
+     - bench covered: the twelve runs, coverage and mutants pass on the changed RTL. Timing has not
+       been rerun on a new layout, so the miss stays in the pending list
+   * - R-2
+     - low
+     - Two mutants of the sign-off draw survive, both root clock-gate enable terms: ``u_fetch1.busy``
+       stuck at 1 (the first cache's root gate stuck open) and the ``c1_held`` term of
+       ``u_l2.work_ahead`` stuck at 0.
+     - No design change. Both change only whether a gate is open, never an output, so the sign-off
+       bench, which sees only the ports, cannot tell them apart. The hit-latency bench, which looks
+       inside the block, holds every root gate open by the cycle after work reaches the unit and closed
+       from four cycles after the block drains. Over all twelve runs ``c1_held`` was never high without
+       another enable term, so no test can detect the second mutant.
+     - root-gate checks of the hit-latency bench (``scripts/tag_latency.sh``), after each of 27 drains
+     - open in sign-off (29 of 30 and 19 of 20 caught, against bars of 26 and 14). ``busy`` stuck at 1
+       fails the hit-latency bench (root gate open 64 cycles into the idle time), and an ``env`` enable
+       without its ``head_valid`` term fails it too. The hit-latency bench cannot join the sign-off
+       draw, because it names internal signals of the block
+   * - R-3
+     - low
+     - In the layout of run r07 about 2,000 ``u_fetch2`` flops sit in the north-west quadrant, between
+       the first-cache banks and the L2 strip, away from the second-cache banks at x 110 to 164.
+     - They are the allocate state: the class tags (896 flops), set counts (256), request entries
+       (144), ``release_way``, ``valid``, ``unfilled``, ``zero``, ``one``, ``entry_tag`` and ``lru``.
+       The group links to the rest of the block only through ``u_addr2``'s footprint registers (168
+       nets into ``entry_tag``) and the release, fill-slot and request nets, and not to the fill data,
+       the L2 pins or the banks, so the placer parks it in free area. An inclusive region west of the
+       banks (x 62 to 108, y 50 to 98 um, then x 52 to 108, y 38 to 98 um) left 16 and then 8 of its
+       flops outside after legalization, and detailed placement stopped (DPL-0033).
+     - placement of runs r08 and r09, allocate-state setup slack at placement
+     - open: no region is applied. The allocate state's worst setup slack at placement is +78.6 ps in
+       run r08 without one, so the distance costs no timing there

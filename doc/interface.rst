@@ -309,8 +309,10 @@ again, and it forwards no new request before then. The core latches the access i
 which its synchronized request is high and its own acknowledge is low. It performs the access (a read
 loads the read-data register at once, a state write waits until no quad is in flight) and then raises
 its acknowledge, which it holds only while the synchronized request stays high. If the request falls
-before the access is performed, the access is cancelled. ``csr_rdata`` is driven by the read-data
-register, which has no reset and loads only on a performed read.
+before the access is performed, the access is cancelled. The core's read-data register has no reset
+and loads only on a performed read. ``csr_rdata`` is a port register on ``clk_csr`` that takes it at
+the edge that raises ``csr_ack``, so every output is driven by a register of its own clock and no
+cycle is added.
 
 A read takes about five ``clk_csr`` cycles from ``csr_req`` to ``csr_ack``. A state write takes as long
 plus the time the quads in flight need to drain. The testbench must not depend on either figure.
@@ -534,6 +536,7 @@ Register-port reset alone (``rst_csr_n``):
   leaves reset. A ``csr_ack`` that rises at one of the three edges before then completes its access
   normally, and that access was performed. A pending access is otherwise cancelled or left
   unacknowledged as in `Where requests meet`_.
+* ``csr_rdata`` is cleared to zero with that side's reset register.
 
 With both resets, each side is reset as above, in any order and with any overlap. When either side
 leaves reset first, it waits for the other. A request raised while the core is still in reset is

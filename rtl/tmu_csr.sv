@@ -44,6 +44,7 @@ module tmu_csr (
   logic        held_write;
   logic [13:0] held_word;
   logic [31:0] held_data;
+  logic [31:0] read_data;
 
   tmu_csr_port u_port (
     .clk_csr       (clk_csr),
@@ -53,11 +54,13 @@ module tmu_csr (
     .csr_addr      (csr_addr),
     .csr_wdata     (csr_wdata),
     .csr_ack       (csr_ack),
+    .csr_rdata     (csr_rdata),
     .request       (request),
     .held_write    (held_write),
     .held_word     (held_word),
     .held_data     (held_data),
-    .core_ack_sync (core_ack_sync)
+    .core_ack_sync (core_ack_sync),
+    .read_data     (read_data)
   );
 
   tmu_sync u_request_sync (
@@ -81,7 +84,7 @@ module tmu_csr (
     .held_word          (held_word),
     .held_data          (held_data),
     .core_ack           (core_ack),
-    .read_data          (csr_rdata),
+    .read_data          (read_data),
     .quads_in_flight    (quads_in_flight),
     .sequence_error_set (sequence_error_set),
     .admit_hold         (admit_hold),

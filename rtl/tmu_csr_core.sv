@@ -2,7 +2,8 @@
 // synchronized request is seen, performed, and acknowledged while the request stays
 // high. A request that falls first cancels the access. State writes hold off new
 // quads and wait for zero quads in flight. The read-data register has no reset and
-// loads only on a performed read, so csr_rdata holds still under the acknowledge.
+// loads only on a performed read, so it holds still under the acknowledge, when
+// the register port takes it into csr_rdata.
 module tmu_csr_core (
   input  logic        clk,
   input  logic        rst,

@@ -8,12 +8,14 @@ module tmu_csr_port (
   input  logic [15:0] csr_addr,
   input  logic [31:0] csr_wdata,
   output logic        csr_ack,
+  output logic [31:0] csr_rdata,
 
   output logic        request,
   output logic        held_write,
   output logic [13:0] held_word,
   output logic [31:0] held_data,
-  input  logic        core_ack_sync
+  input  logic        core_ack_sync,
+  input  logic [31:0] read_data
 );
 
   logic start;
@@ -42,6 +44,19 @@ module tmu_csr_port (
       held_write <= csr_we;
       held_word  <= csr_addr[15:2];
       held_data  <= csr_wdata;
+    end
+  end
+
+  // Read data port register. It loads at the edge that raises csr_ack, the
+  // first edge at which the synchronized core acknowledge is seen under a
+  // request, so the port adds no latency. The core's read-data register loads
+  // before the core raises its acknowledge and holds until the next request,
+  // so it has been stable for the two synchronizer stages when it is taken.
+  always_ff @(posedge clk_csr) begin
+    if (rst_csr) begin
+      csr_rdata <= 32'd0;
+    end else if (request && core_ack_sync) begin
+      csr_rdata <= read_data;
     end
   end
 

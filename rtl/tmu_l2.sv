@@ -157,8 +157,21 @@ module tmu_l2 (
   // Return register and fill broadcast, on the ungated clock
   logic rsp_accept;
   logic rsp_beat;
+  logic rsp_load;
 
   assign rsp_accept = l2_rsp_valid & l2_rsp_ready;
+
+  // The return registers (fill_data, fill_beat, fill_cache, fill_slot) load in
+  // every cycle in which the port is ready with a line outstanding, not only on
+  // an accepted beat. Their clock gate is then enabled by registers alone, and
+  // no input port reaches a clock-gate enable, whose clock arrives ahead of the
+  // registers' mean arrival that the port budgets count from. The caches read
+  // these registers only under fill_valid. After an accepted beat the port is
+  // not ready in phase 0, so the registers hold through phase 0 and phase 1 and
+  // change next at the edge that ends phase 1, where fill_valid falls unless a
+  // new beat was accepted at that same edge. A beat is accepted only while its
+  // line is outstanding, so the gate stays closed while the port is idle.
+  assign rsp_load = l2_rsp_ready & (outstanding != 5'd0);
 
   // The routing FIFO pops a cycle after the line's last beat, which keeps
   // the count update off the l2_rsp_valid input path. The next beat comes
@@ -201,14 +214,14 @@ module tmu_l2 (
       fill_beat  <= 1'b0;
       fill_cache <= 1'b0;
       fill_slot  <= 6'd0;
-    end else if (rsp_accept) begin
+    end else if (rsp_load) begin
       fill_beat               <= rsp_beat;
       {fill_cache, fill_slot} <= route[pop_index];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rsp_accept) begin
+    if (rsp_load) begin
       fill_data <= l2_rsp_data;
     end
   end

@@ -71,12 +71,12 @@ from = ["u_csr.u_port.held_write", "u_csr.u_port.held_word", "u_csr.u_port.held_
 to = ["u_csr.u_core.access_write", "u_csr.u_core.access_word", "u_csr.u_core.access_data", "u_csr.u_core.admit_hold"]
 reason = "loaded on clk_csr at the edge that raises the request and held until the next request starts; the core takes them (and admit_hold decodes them) only in the first cycle that the synchronized request is high, at least one clk period after they changed"
 
-# Read data to the port
+# Read data to the port register
 [[crossing]]
-scheme = "other"
+scheme = "qualified"
 from = ["u_csr.u_core.read_data"]
-to = ["csr_rdata"]
-reason = "the core's read-data register drives csr_rdata straight, with no register on clk_csr behind it; it loads only on a performed read, before the core raises its acknowledge, so it is stable from the rise of csr_ack until the next request, and the master samples it only while csr_ack is high"
+to = ["u_csr.u_port.csr_rdata"]
+reason = "the core's read-data register loads on a performed read before the core raises its acknowledge, and holds until the next request; the register port takes it into csr_rdata on clk_csr at the edge that first sees the synchronized acknowledge under the request, two synchronizer stages after it settled"
 
 # Ports that the interface specification leaves constant or unread
 [[allow]]

@@ -1,4 +1,4 @@
-// Hit latency from pix_in to the second cache's allocate stage
+// Hit latency to the second cache's allocate stage, root clock gates and reference counts, seen inside tmu
 `timescale 1ns/1ps
 
 module tmu_tag_tb;
@@ -106,6 +106,7 @@ module tmu_tag_tb;
   segment_t     segments[$];
   logic [447:0] case_beats[$];
   logic [127:0] case_results[$];
+  bit           case_drain[$];
 
   task automatic load_case(string name);
     string path;
@@ -165,8 +166,10 @@ module tmu_tag_tb;
         end
         case_beats.push_back(beats);
         case_results.push_back(results);
+        case_drain.push_back(0);
         segments[segments.size() - 1].count++;
       end else if (word == "drain") begin
+        case_drain[case_drain.size() - 1] = 1;
       end else if (word == "req") begin
         logic [39:0] line;
         int expected;
@@ -219,13 +222,17 @@ module tmu_tag_tb;
   int           beat_index = 0;
   bit           input_taken = 0;
 
-  function automatic void push_segment(int segment);
-    for (int quad = segments[segment].first; quad < segments[segment].first + segments[segment].count; quad++)
+  // A quad marked with a drain in the case file is let out before the next one is sent.
+  task automatic push_segment(int segment);
+    for (int quad = segments[segment].first; quad < segments[segment].first + segments[segment].count; quad++) begin
       for (int pixel = 0; pixel < 4; pixel++) begin
         beat_queue.push_back(case_beats[quad][112 * pixel +: 112]);
         expected_queue.push_back(case_results[quad][32 * pixel +: 32]);
       end
-  endfunction
+      if (case_drain[quad])
+        wait_drained();
+    end
+  endtask
 
   always @(posedge clk) begin
     cycle++;
@@ -251,10 +258,10 @@ module tmu_tag_tb;
   // is held to it only if it did not park and no link or holding stage on the way to the second
   // cache was stalled while it travelled, since a pixel queued behind a miss is not on the hit path.
 
-  localparam int STREAMS = 4;
+  localparam int STREAMS = 5;
 
-  string stream_name [STREAMS] = '{"cold", "hits", "env_cold", "random"};
-  bit    stream_bounded [STREAMS] = '{0, 1, 0, 0};
+  string stream_name [STREAMS] = '{"cold", "hits", "env_cold", "random", "full_sets"};
+  bit    stream_bounded [STREAMS] = '{0, 1, 0, 0, 0};
   int    stream = 0;
   int    stream_pixels [STREAMS] = '{default: 0};
   int    stream_parked [STREAMS] = '{default: 0};
@@ -384,10 +391,118 @@ module tmu_tag_tb;
     end
   end
 
-  task automatic wait_idle();
+  // Root clock gates. Every unit's root gate must open by the cycle after work reaches the unit, and
+  // every one must be closed within IDLE_SETTLE cycles of the block draining and stay closed while it
+  // is idle. A gate stuck closed or stuck open, or an enable term missing or stuck, fails here, where
+  // the sign-off bench cannot see it because it changes no output.
+
+  localparam int UNITS = 9;
+  localparam int WAKE_BOUND = 1;
+  localparam int IDLE_SETTLE = 4;
+  localparam int IDLE_WINDOW = 64;
+
+  string unit_name [UNITS] = '{"addr1", "fetch1", "bump", "addr2", "fetch2", "env", "rob", "l2", "csr"};
+  logic [UNITS-1:0] gate_open;
+  logic [UNITS-1:0] unit_work;
+  int    gate_wait [UNITS] = '{default: 0};
+  int    max_wake [UNITS] = '{default: 0};
+  int    max_settle [UNITS] = '{default: 0};
+  int    idle_windows = 0;
+
+  assign gate_open = {dut.u_csr.u_core.u_gate.enable, dut.u_l2.u_gate.enable, dut.u_rob.u_gate.enable,
+                      dut.u_env.u_gate.enable, dut.u_fetch2.u_gate.enable, dut.u_addr2.u_gate.enable,
+                      dut.u_bump.u_gate.enable, dut.u_fetch1.root_gate.enable, dut.u_addr1.u_gate.enable};
+  assign unit_work = {dut.u_csr.request_sync, dut.c1_req_valid | dut.c2_req_valid, dut.res_valid,
+                      dut.tx2_valid, dut.fp2_valid, dut.ec_valid, dut.tx1_valid, dut.fp1_valid, dut.px_valid};
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      for (int unit = 0; unit < UNITS; unit++) begin
+        if (unit_work[unit] === 1'b1 && gate_open[unit] !== 1'b1)
+          gate_wait[unit]++;
+        else
+          gate_wait[unit] = 0;
+        if (gate_wait[unit] > max_wake[unit])
+          max_wake[unit] = gate_wait[unit];
+        if (gate_wait[unit] == WAKE_BOUND + 1)
+          report($sformatf("%s root gate still closed %0d cycles after work reached the unit", unit_name[unit],
+                           gate_wait[unit]));
+      end
+    end
+  end
+
+  task automatic check_idle_gates(string what);
+    int last_open [UNITS] = '{default: 0};
+    for (int count = 1; count <= IDLE_WINDOW; count++) begin
+      @(negedge clk);
+      for (int unit = 0; unit < UNITS; unit++)
+        if (gate_open[unit] !== 1'b0)
+          last_open[unit] = count;
+    end
+    idle_windows++;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (last_open[unit] > max_settle[unit])
+        max_settle[unit] = last_open[unit];
+      if (last_open[unit] > IDLE_SETTLE)
+        report($sformatf("%s root gate open %0d cycles into the idle time after %s", unit_name[unit],
+                         last_open[unit], what));
+    end
+  endtask
+
+  // Reference-count bounds, and two cases of the allocate loop that the streams must reach: a held
+  // pixel that allocates in one class and then in another in the next cycle while a beat waits in
+  // the skid, and a second-cache way taken as a victim in the cycle that its last release applies,
+  // the cycle after its last read. The bounds are the specification's: 128 pixels in flight on a
+  // first-cache line, and on a second-cache way 8 waiting pixels, the allocate and bypass stages and
+  // one pending release.
+
+  localparam int FIRST_COUNT_BOUND = 128;
+  localparam int SECOND_COUNT_BOUND = 11;
+
+  int first_count_peak = 0;
+  int second_count_peak = 0;
+  int held_second_allocations = 0;
+  int takes_after_last_read = 0;
+  logic [3:0] previous_allocation = '0;
+  bit previous_held = 0;
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      logic [3:0] allocation;
+      for (int line = 0; line < 16; line++)
+        if (int'(dut.u_fetch1.line_count[line]) > first_count_peak)
+          first_count_peak = int'(dut.u_fetch1.line_count[line]);
+      allocation = dut.u_fetch2.class_take & dut.u_fetch2.class_miss;
+      if (dut.u_fetch2.s1_valid && dut.u_fetch2.skid_valid && previous_held && previous_allocation != 4'b0000 &&
+          (allocation & ~previous_allocation) != 4'b0000)
+        held_second_allocations++;
+      previous_allocation = allocation;
+      previous_held = dut.u_fetch2.s1_valid && dut.u_fetch2.skid_valid && !dut.u_fetch2.advance;
+    end else begin
+      previous_allocation = '0;
+      previous_held = 0;
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : second_class
+    for (genvar set = 0; set < 4; set++) begin : second_set
+      always @(negedge clk) begin
+        if (rst_n) begin
+          for (int way = 0; way < 4; way++)
+            if (int'(dut.u_fetch2.g_class[c].u_class.g_set[set].u_set.count[way]) > second_count_peak)
+              second_count_peak = int'(dut.u_fetch2.g_class[c].u_class.g_set[set].u_set.count[way]);
+          if (!dut.u_fetch2.g_class[c].u_class.g_set[set].u_set.hit_any &&
+              (dut.u_fetch2.g_class[c].u_class.g_set[set].u_set.take_way & dut.u_fetch2.release_way[c][set] &
+               dut.u_fetch2.g_class[c].u_class.g_set[set].u_set.one) != 4'b0000)
+            takes_after_last_read++;
+        end
+      end
+    end
+  end
+
+  task automatic wait_drained();
     while (beat_queue.size() > 0 || pix_in_valid || output_order.size() > 0)
       @(posedge clk);
-    repeat (4) @(posedge clk);
   endtask
 
   task automatic run_stream(int index, string segment_label, int passes = 1, bit invalidate = 0);
@@ -398,7 +513,8 @@ module tmu_tag_tb;
       if (invalidate)
         csr_write(REGISTER_ADDRESS[2], segments[segment].registers[64 +: 32]);
       push_segment(segment);
-      wait_idle();
+      wait_drained();
+      check_idle_gates(segment_label);
     end
   endtask
 
@@ -436,11 +552,37 @@ module tmu_tag_tb;
         run_stream(3, segments[index].label);
       end
 
+    // Every way of a set referenced while the held pixel's other classes hit and allocate. The case
+    // reuses line addresses of the earlier ones with other texels, so its image is loaded only now,
+    // and the register writes of each segment empty both caches.
+    load_case("set_full_hold");
+    l2.latency_min = 45;
+    l2.latency_max = 60;
+    l2.ready_percent = 100;
+    foreach (segments[index])
+      if (segments[index].label.substr(0, 13) == "set_full_hold.") begin
+        apply_state(index);
+        run_stream(4, segments[index].label);
+      end
+
     for (int index = 0; index < STREAMS; index++) begin
       $display("INFO stream %s: %0d pixels, %0d parked, %0d unstalled; allocate stage at most %0d cycles after entry (unparked %0d, unstalled %0d), output at most %0d",
                stream_name[index], stream_pixels[index], stream_parked[index], stream_clear[index],
                stream_max[index], stream_max_unparked[index], stream_max_clear[index], stream_max_output[index]);
     end
+    foreach (unit_name[unit])
+      $display("INFO %s root gate: closed at most %0d cycles after work arrived, last open %0d cycles after the drain",
+               unit_name[unit], max_wake[unit], max_settle[unit]);
+    $display("INFO %0d idle windows of %0d cycles checked", idle_windows, IDLE_WINDOW);
+    $display("INFO reference counts at most %0d on a first-cache line and %0d on a second-cache way",
+             first_count_peak, second_count_peak);
+    $display("INFO %0d held pixels allocating in a second class in the next cycle with a beat in the skid, %0d ways taken in the cycle after their last read",
+             held_second_allocations, takes_after_last_read);
+    if (first_count_peak > FIRST_COUNT_BOUND || second_count_peak > SECOND_COUNT_BOUND)
+      report($sformatf("reference counts reached %0d and %0d, above %0d and %0d", first_count_peak,
+                       second_count_peak, FIRST_COUNT_BOUND, SECOND_COUNT_BOUND));
+    if (held_second_allocations == 0 || takes_after_last_read == 0)
+      report("a stream no longer reaches a held pixel allocating in successive cycles, or a take after the last read");
     $display("FIGURE second_tag_pixels %0d", measured);
     $display("FIGURE second_tag_lookup_cycles %0d", max_lookup);
     $display("FIGURE second_tag_latency_cycles %0d", max_tag);

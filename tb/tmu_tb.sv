@@ -859,6 +859,16 @@ module tmu_tb;
     csr_transfer(0, address, '0, data, done, 0, 0, 1, what);
   endtask
 
+  // csr_transfer takes csr_rdata at the first falling clk_csr edge with csr_ack high, so mid-way through
+  // the first acknowledge cycle. The request is then held two more cycles under the stability monitor.
+  task automatic first_cycle_read(logic [15:0] address);
+    logic [31:0] data;
+    bit done;
+    csr_transfer(0, address, '0, data, done, 2, 0, 1, "(first acknowledge cycle)");
+    if (!done)
+      report($sformatf("read %h in the first acknowledge cycle was not acknowledged", address));
+  endtask
+
   task automatic csr_write(logic [15:0] address, logic [31:0] value);
     logic [31:0] data;
     bit done;
@@ -1175,6 +1185,13 @@ module tmu_tb;
     run_counted("release");
     set_traffic(10, 1, 85, 30, 60, 80, 10);
     run_counted("release");
+
+    // A pixel held for a way in two classes takes them in successive cycles while the next pixel, on the
+    // same two blocks, waits in the skid and must hit both new ways.
+    set_traffic(0, 0, 100, 40, 50, 100, 0);
+    run_counted("held_pair");
+    set_traffic(0, 1, 90, 40, 60, 90, 10);
+    run_counted("held_pair");
   endtask
 
   // park_records: parked pixels with equal offsets in different classes, clamped edges
@@ -1719,6 +1736,27 @@ module tmu_tb;
       write_register(ENV_FORMAT, formats[(format + 1) % 6]);
       resync_registers(1);
     end
+
+    // Read data taken in the first clk_csr cycle of csr_ack, while the core's read data moves on
+    // straight after: the next read is of another register, or the register just read is written.
+    for (int index = 0; index < 7; index++)
+      write_register(index, 32'h0102_0304 * 32'(index + 1) ^ 32'h00F0_0F00);
+    first_cycle_read(ADDRESS_ID);
+    for (int round = 0; round < 14; round++) begin
+      int first;
+      int second;
+      first = round % 7;
+      second = (first + 1 + (round / 2) % 6) % 7;
+      first_cycle_read(REGISTER_ADDRESS[first]);
+      if (round % 2 == 0) begin
+        first_cycle_read(REGISTER_ADDRESS[second]);
+        first_cycle_read(round % 4 == 0 ? ADDRESS_ID : ADDRESS_STATUS);
+      end else begin
+        write_register(first, ~shadow[first]);
+        first_cycle_read(REGISTER_ADDRESS[first]);
+      end
+    end
+    resync_registers(1);
 
     // traffic with the state written through the port
     run_segment("reset");

@@ -318,6 +318,21 @@ class CountedSequence:
         if drain:
             self.drains.append(len(self.quads) - 1)
 
+    def take(self, block):
+        """A given block, which no later fresh() returns."""
+        for pool in self.pools.values():
+            if block in pool:
+                pool.remove(block)
+        self.request(block)
+        return block
+
+    def texel_quad(self, texels, drain=False):
+        """A quad whose environment footprints start at the given texels."""
+        rng = self.rng
+        self.quads.append([beat(inside((0, 0), rng), texel, self.bump, self.env, rng) for texel in texels])
+        if drain:
+            self.drains.append(len(self.quads) - 1)
+
     def segment(self, label, lum):
         self.case.segment(label, state(self.bump, self.env, lum=lum), self.quads, self.drains, self.requests)
 
@@ -363,6 +378,43 @@ def release_rounds(sequence, key, rounds):
         sequence.quad([held[1], held[1], held[2], new])
         sequence.request(spared)
         sequence.quad([spared, new, spared, new], drain=True)
+
+
+def held_pair_rounds(sequence, rounds):
+    """A pixel held for a way in two classes whose ways free in successive cycles, with a pixel that needs
+    the same two blocks waiting behind it.
+
+    Blocks A1 to A4 fill one set, and B1 to B4, each the right neighbour of its A, fill the set of the
+    neighbouring class. Behind a slow miss in a third class, pixels on A1, then B1, then on the pairs
+    A2 B2, A3 B3 and A4 B4 hold every way of both sets. Pixel P, on a new pair A5 B5, waits for a way in both classes. The pixels
+    on A1 and B1 read in successive cycles, so P takes A1's way and then B1's in the next cycle, while
+    the pixel behind it, on A5 B5 as well, waits in the input skid. It must see both new ways as hits,
+    so A5 and B5 are requested once.
+    """
+    rng = sequence.rng
+    for index in range(rounds):
+        column = rng.randrange(3)
+        row = index % 4
+
+        def fresh_pair(block):
+            return all(any(b in pool for pool in sequence.pools.values()) for b in (block, (block[0] + 1, block[1])))
+
+        firsts = [(column + 4 * k, row + 4 * j) for k in range(4) for j in range(4)
+                  if fresh_pair((column + 4 * k, row + 4 * j))]
+        firsts = rng.sample(firsts, 5)
+        pairs = [(sequence.take(first), sequence.take((first[0] + 1, first[1]))) for first in firsts]
+        new = pairs.pop()
+        sequence.quad([pair[0] for pair in pairs], drain=True)
+        sequence.quad([pair[1] for pair in pairs], drain=True)
+        blocker = sequence.fresh(((row & 1 ^ 1) << 1 | rng.randrange(2), rng.randrange(4)))
+
+        def pair_texel(pair):
+            return 4 * pair[0][0] + 3, 4 * pair[0][1] + rng.randint(0, 2)
+
+        sequence.texel_quad([inside(blocker, rng), inside(pairs[0][0], rng), inside(pairs[0][1], rng),
+                             pair_texel(pairs[1])])
+        sequence.texel_quad([pair_texel(pairs[2]), pair_texel(pairs[3]), pair_texel(new), pair_texel(new)],
+                            drain=True)
 
 
 def gen_victim_reuse(case):
@@ -453,6 +505,11 @@ def gen_set_full_hold(case):
     for key in sequence.keys():
         release_rounds(sequence, key, 3)
     sequence.segment("release", (0x1000, 0))
+
+    # second cache: a held pixel taking ways in two classes in successive cycles, a beat in the skid
+    sequence = CountedSequence(case, texture(0x0100, 2, 2), texture(0xC000, 6, 6))
+    held_pair_rounds(sequence, 8)
+    sequence.segment("held_pair", (0x1000, 0x0020))
 
 
 def gen_park_records(case):
