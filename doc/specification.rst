@@ -370,7 +370,10 @@ Fills and the L2 port
 16 requests outstanding. Each cache hands its request to a one-entry register in ``tmu_l2``, whose
 ready is low in the cycle after every request taken, so a cache gets at most one miss request through
 every second cycle. A 16-entry FIFO of ``{cache, slot}`` tells where each return goes, since the L2
-returns in request order. The return register sits on the ungated clock branch.
+returns in request order. The return register sits on the ungated clock branch. It loads in every
+cycle in which ``l2_rsp_ready`` is high and a line is outstanding, not only on an accepted beat, so
+that registers alone enable its clock gate. The caches read it only under ``fill_valid``, and after a
+beat the port is not ready in phase 0, so it holds through both phases.
 
 A return beat is broadcast to both caches and held two cycles. In phase p of beat b, bank
 ``{py, px}`` is written at word ``slot * 4 + 2 * b + p`` with the line's texel (x = 2p + px,
@@ -745,12 +748,13 @@ synchronizer (``tmu_sync``, ``tmu_reset_sync``) or is held stable under a synchr
      - ``clk``
      - stable from before the request rises until the request falls, latched only after the
        synchronized request is seen
-   * - read-data register to ``csr_rdata``
-     - port, ``clk_csr``
-     - loaded before the acknowledge rises and held while ``csr_ack`` is high
+   * - read-data register
+     - ``csr_rdata`` port register, ``clk_csr``
+     - loaded before the acknowledge rises and held until the next request, taken at the edge that
+       raises ``csr_ack``
 
 The held fields are stable for at least two ``clk`` periods before the core latches them, and the read
-data for at least two ``clk_csr`` periods before ``csr_ack`` rises. Their paths are therefore
+data for at least two ``clk_csr`` periods before the port register takes it. Their paths are therefore
 constrained by a maximum delay of one period of the receiving clock instead of a false path, which
 keeps them short without tying the clocks together.
 
@@ -834,7 +838,8 @@ Work that arrives unannounced has no cycle of warning, so these stay on the unga
 
 * the ``pix_in`` input register (gated by its own handshake), beat counter, admission logic and
   quads-in-flight counter
-* the L2 return register (gated by its own handshake) and the two L2 request registers
+* the L2 return register (gated by the port's ready and the outstanding count) and the two L2
+  request registers
 * in every unit, the input skid's valid, ready and select flops and the first register that can take
   a beat in the cycle it arrives, written with an enable (the ``tmu_addr1`` and ``tmu_addr2`` first
   stages, the row stage of each filter, the ``tmu_fetch1`` skid and allocating stage, the
@@ -945,36 +950,95 @@ Signals route on M1 to M7. M8 and M9 carry power only.
 Power grid
 ----------
 
-The grid has M1 and M2 rails under the cells, M5 and M6 straps, and an M8/M9 mesh. The M5 straps run
-over the macros and pick up their M4 supply pins. The block's supply pins (``VDD``, ``VSS``) are on
-M9.
-
-Static IR drop must stay within 3% per rail, 18.9 mV at 0.63 V, which is the block's share measured from
-its M9 pins. The analysis takes the macros at their budgets:
+The grid has M1 and M2 rails under the cells, M5 straps every 5.4 um, M6 straps every 2.7 um and a
+mesh of M7, M8 and M9 straps every 10.8 um. The M5 straps run over the macros and pick up their M4
+supply bars. The block's supply pins (``VDD``, ``VSS``) are the M9 straps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 18 18
+   :widths: 14 18 18 18 32
 
-   * - macro
-     - count
-     - budget (mW)
-     - total (mW)
-   * - ``fakeram7_256x32``
-     - 4
-     - 1.2
-     - 4.8
-   * - ``fakeram7_64x28``
-     - 4
-     - 0.6
-     - 2.4
-   * - ``fakeregfile_128x64``, ``fakeregfile_64x64``
-     - 2
-     - 1.5
-     - 3.0
+   * - layer
+     - width (um)
+     - pitch (um)
+     - direction
+     - connects to
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails
+     - M5 through via stacks
+   * - M5
+     - 0.12
+     - 5.4
+     - vertical
+     - M6, macro M4 bars
+   * - M6
+     - 0.288
+     - 2.7
+     - horizontal
+     - M7 (cut pitch 0.34 x 0.08 um)
+   * - M7
+     - 0.544
+     - 10.8
+     - vertical
+     - M8
+   * - M8
+     - 1.6
+     - 10.8
+     - horizontal
+     - M9 (cut pitch 0.114 um)
+   * - M9
+     - 1.6
+     - 10.8
+     - vertical
+     - block pins
 
-These budgets are estimates, since the macro models are abstract.
+Static drop must stay within 3% of the supply on each rail, measured from the M9 pins at the
+sign-off power corner (TT, 0.7 V), so 21 mV. The current comes from the workload's power at that
+corner: 71.4 mW in run r07, 102 mA a rail, of which the ten macros draw about 30 mW (estimate, from
+the abstract SRAM models). A ``fakeram`` bank draws 2.5 mW and each register file 5 mW, all through
+its M4 bars, so the drop peaks at the macros and most of all at the reorder buffer's register file on
+the east edge.
 
+The grid was sized with an estimate that runs OpenROAD's static analysis on a placed database with
+each instance's workload power from sign-off's power report and the kit's sheet resistances
+(``scripts/grid_estimate.tcl``). On the routed run r07 it read 3.50% where sign-off read 4.45%, so
+we count on sign-off reading about 1.27 times the estimate. Setting one layer's resistance near zero
+in turn shows where the r07 grid (M6 at 5.4 um, M7 to M9 at 21.6 um) lost its drop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - layer set near zero
+     - estimate (%)
+   * - none
+     - 3.50
+   * - M5
+     - 1.97
+   * - M6
+     - 1.89
+   * - M1 to M4 and V1 to V4
+     - 2.00
+   * - M7
+     - 2.93
+   * - M8
+     - 3.15
+   * - V5, V6
+     - 3.25
+   * - V7, V8
+     - 3.42
+
+M5, M6 and the via stacks under them carry the current sideways to the nearest M7 strap, so the
+upper mesh pitch and the M6 pitch set the drop. On the placed database of r07 (3.35% VDD and 3.45%
+VSS with its own grid), halving the M7 to M9 pitch alone gave 2.03%, and adding M6 straps at 2.7 um
+gave 1.46% on both rails, about 1.9% expected at sign-off. Widening M6 to 0.576 um instead gave
+1.73%, and M5 straps at 2.7 um with the r07 mesh 2.91%. Denser M5 straps were left out,
+because each one adds a via stack through M3 and M4, where the signal wiring is densest. M6 and M7
+carried 22,400 um and 1,300 um of signal wire in r07, well under their capacity, so the extra
+straps (a quarter of the M6 tracks and a fifth of the M7 tracks) cost no routing; M8 and M9 carry
+power only.
 
 Timing budgets
 ==============
@@ -1097,53 +1161,210 @@ given in `Sizing`_.
 Sizing
 ======
 
-``TEXELS_PER_CLOCK`` ships at 4. The figures below come from the synthesis and placement of the
-whole design at that value and from the testbench's workload run.
+``TEXELS_PER_CLOCK`` ships at 4. The Lapua-TMU requirements (Scope) estimate the block at about
+48,000 placed cells, and the sign-off limits set the planned size at 96,000 cells, a ceiling at twice
+that estimate. The size check holds the synthesized count to 1.5 times the planned size. The figures
+below are those of run r07 (RTL of commit 3b089c0), taken from its synthesis netlist and its final
+database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 24 40
+   :widths: 40 20 40
 
    * - item
-     - planned
-     - result
-   * - cells after synthesis
+     - plan
+     - run r07
+   * - standard cells after synthesis
      - about 48,000
-     - 73,717, with 6,051 buffers, 11,018 flops and 323 clock gates, 16% SLVT
-   * - standard cells after detailed placement
+     - 74,571, with 11,019 flops, 323 clock gates and 6,169 buffers
+   * - standard cells placed and routed
      - about 48,000
-     - 75,485, tap cells included
+     - 89,407, without tap, fill and decap cells
    * - flops
      - about 7,500
-     - 11,018
-   * - ``TEXELS_PER_CLOCK``
-     - 4 (accepted 2 to 4)
-     - 4
+     - 11,019
+   * - macros
+     - 10
+     - 10
    * - hit throughput
-     - 1,000 pixels a 1,000 cycles
-     - 1,000 (``hit_pixels_per_kcycle``)
+     - one pixel a clock
+     - 1,000 pixels a 1,000 cycles (``hit_pixels_per_kcycle``)
    * - hit latency
-     - 22 cycles
-     - 23 cycles, bound 24 (``max_hit_latency_cycles``)
+     - at most 13 cycles to the second tags, 24 to the output
+     - 13 and 23 cycles
 
-The plan's estimate of about 48,000 cells was low for two reasons. The arithmetic is exact-width
-throughout, and ``tmu_bump`` and ``tmu_env`` alone are about 41,000 cells of the total (22,615 and
-18,825 in their own syntheses). The 128 x 16 parked-record array of the first cache is built from flops
-and takes about 6,500 cells with its write and read logic.
+Flow stages add cells of their own, so the placed count is made up as follows. The flow removes the
+buffers of the synthesis netlist before placement and puts in its own.
 
-A value of 2 would not bring the size back. From the unit syntheses of the first version of the two
-units, the single row blender saves roughly 4,000 cells (``tmu_bump`` 33,315 to 31,771, ``tmu_env``
-25,931 to 23,252), which still leaves the design near 70,000 cells. It would also halve the
-throughput to 500 pixels a 1,000 cycles, below the specification's one pixel a clock on hits (the
-sign-off goal is 1,000), and it puts the allocate loop and the output past their bounds (see
-`Pipeline`_). A workload run with the parameter set to 2 in a scratch copy of the top gave 500 pixels a
-1,000 cycles and a maximum hit latency of 34 cycles, because pixels offered one a clock queue in front
-of the bump filter. So 4 ships.
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 42
 
-The locked planned size in the sign-off limits is 96,000 cells, and the size check allows 1.5 times
-that, 144,000 cells. The synthesized 73,717 cells are about half of that limit, so the size check is not
-the limit that binds. Against the requirements' estimate of about 48,000 the count is 1.54 times as
-large, and the outline grows with it because utilization is held at 53%.
+   * - placed cells, run r07
+     - count
+     - instance names
+   * - logic from synthesis, tie cells included
+     - 68,495
+     - synthesis names
+   * - hold buffers
+     - 13,338
+     - ``hold*``
+   * - timing-repair buffers at placement
+     - 4,127
+     - ``place*``
+   * - port buffers
+     - 531
+     - ``input*``, ``output*``
+   * - timing-repair buffers after the tree and global route
+     - 431
+     - ``rebuffer*``, ``clone*``, ``wire*``
+   * - clock buffers and inverters
+     - 2,485
+     - ``clkbuf*`` (1,681), ``clkload*`` (687), ``delaybuf*`` (117)
+   * - total
+     - 89,407
+     -
+   * - tap and row-end cells, not counted above
+     - 3,661
+     - ``TAP_*``, ``PHY_EDGE_ROW_*``
+
+By unit, a cell is counted with the top-level instance in its name. The netlist leaves most
+combinational cells unnamed, so such a cell, and every buffer that the flow adds, is counted with the
+unit of the nearest register or macro that it feeds. The few that feed none are counted with the
+nearest one that feeds them. Clock buffers and taps are left out of the units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 10 10 14 14 14
+
+   * - unit
+     - synthesis
+     - flops
+     - macros
+     - placed
+     - of which hold
+     - of which repair
+   * - ``u_pix_in``
+     - 542
+     - 225
+     - 0
+     - 1,221
+     - 576
+     - 128
+   * - ``u_addr1``
+     - 1,643
+     - 250
+     - 0
+     - 2,131
+     - 451
+     - 163
+   * - ``u_fetch1``
+     - 15,578
+     - 3,916
+     - 5
+     - 19,605
+     - 4,480
+     - 649
+   * - ``u_bump``
+     - 21,860
+     - 1,140
+     - 0
+     - 22,861
+     - 1,304
+     - 1,334
+   * - ``u_addr2``
+     - 1,521
+     - 241
+     - 0
+     - 1,649
+     - 203
+     - 59
+   * - ``u_fetch2``
+     - 12,429
+     - 3,180
+     - 4
+     - 15,461
+     - 3,179
+     - 594
+   * - ``u_env``
+     - 16,738
+     - 978
+     - 0
+     - 17,862
+     - 1,001
+     - 1,517
+   * - ``u_rob``
+     - 1,458
+     - 243
+     - 1
+     - 1,460
+     - 180
+     - 121
+   * - ``u_l2``
+     - 1,135
+     - 510
+     - 0
+     - 3,055
+     - 1,638
+     - 363
+   * - ``u_csr``
+     - 1,646
+     - 321
+     - 0
+     - 1,557
+     - 307
+     - 156
+   * - top level (reset synchronizers and flops, tie cells of constant outputs)
+     - 21
+     - 15
+     - 0
+     - 60
+     - 19
+     - 5
+   * - clock tree
+     - 0
+     - 0
+     - 0
+     - 2,485
+     - 0
+     - 0
+   * - total
+     - 74,571
+     - 11,019
+     - 10
+     - 89,407
+     - 13,338
+     - 5,089
+
+The count above the estimate is what one pixel a clock costs in this kit. To take a pixel every
+cycle, each filter weights every channel of all four texels in the same cycle, and at 889 ps that
+arithmetic is cut into many short stages, each with its own wide pipeline register. The two filter
+units (``u_bump`` and ``u_env``) hold 38,598 cells, 52% of the synthesized total. Their products and
+sums are carry-save trees, and synthesis does not map to the kit's multi-output full adder (``FAx1``),
+so each full adder becomes a majority cell and XNOR cells (the netlist has 3,510 ``MAJx2`` and 7,318
+``XNOR2x2``). The two caches must also take one lookup per parity class every cycle and let the next
+pixel see the allocation, so their tags, reference counts, pseudo-LRU bits, parked records and wait
+queue are flops. ``u_fetch1`` and ``u_fetch2`` hold 7,096 of the 11,019 flops and 28,007 cells at
+synthesis.
+
+Most of the 20,912 cells that the flow adds on top of the synthesized logic come with full scan and
+the clock tree rather than with throughput. Half of the hold buffers (6,663) sit on chains that end
+only at scan-in pins, because the flow times the shift paths at the functional clock, where the scan
+hop between two flops under different clock gates is shorter than their clock skew at FF. Another
+1,656 lie on paths from input ports (791 on ``l2_rsp_data`` alone), whose minimum input delay is zero
+while the tree delays the capturing clock.
+
+A smaller parameter does not bring the count back. At 2 (and at 3, which builds the same filter) one
+row blender serves both rows on consecutive cycles, so each filter takes a pixel every other cycle
+and has one more stage. The allocate stage then moves to cycle 14 and the output to cycle 25, past the
+bounds of 13 and 24 cycles (see `Pipeline`_), and the throughput halves. Of the accepted values 2 to
+4, only 4 meets the latency bounds. The earlier unit syntheses of the two filters saved about 4,000
+cells with the single row blender (``tmu_bump`` 33,315 to 31,771, ``tmu_env`` 25,931 to 23,252),
+which would still leave the design near 70,000 synthesized cells.
+
+Against the estimate of about 48,000, run r07 has 1.55 times as many cells at synthesis and 1.86 times
+as many placed. The synthesized count is 0.78 times the planned 96,000, inside the size check's 1.5,
+and the outline grew with the count because utilization is held at 53%.
 
 
 Verification

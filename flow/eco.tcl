@@ -10,12 +10,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_4_eco_swaps.tcl"}]
 
-# Constraints
-# Port budgets follow the routed tree, so the SDC is read again.
-set ::clock_tree_built 1
-source $::env(TMU_SDC)
-set_propagated_clock [all_clocks]
-
 # Parasitics from the routed wires
 # One extraction, read into each corner on its own: a single read_spef
 # leaves the fast corner with the slow one's wire delays. Extraction drops
@@ -29,6 +23,15 @@ write_spef $::env(RESULTS_DIR)/5_4_eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
+
+# Constraints
+# Port budgets count from the registers' mean clock arrival, which the SDC
+# takes when it is read. It is read after the parasitics, since a mean taken
+# without wires picked a register 15 ps early and moved every port budget by
+# 17 ps against sign-off (r07).
+set ::clock_tree_built 1
+source $::env(TMU_SDC)
+set_propagated_clock [all_clocks]
 
 set routed_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -105,11 +108,10 @@ proc vt_repair {side} {
 }
 
 # Setup margin on port paths
-# Sign-off's own extraction put the mean clock arrival 17 ps later than the
-# flow's (r07), which moves every port budget by as much, and a session with
-# both corners loaded sees port paths some more ps better. Port paths within
-# the margin get the same swaps, each kept only if its endpoint gains and
-# hold stays met.
+# Port paths within the margin get the same swaps, each kept only if its
+# endpoint gains and hold stays met. The margin covers the reference
+# register that sign-off picks for the mean clock arrival, which can differ
+# by a few ps from this session's.
 proc vt_margin {margin} {
   set swapped 0
   set inputs [get_ports {pix_* l2_* csr_*} -filter "direction == input"]

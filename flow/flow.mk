@@ -5,17 +5,19 @@ FLOW_WORK := $(FLOW_ROOT)/build/flow
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/tmu/base
 FLOW_THREADS ?= 8
+# Detailed routing has its own count. Runs repeat exactly only at fixed counts.
+FLOW_ROUTE_THREADS ?= 14
 
 # The platform sets DONT_USE_CELLS itself, so it is given on the command line.
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = MAKEFLAGS= $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_THREADS = MAKEFLAGS= $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
-  NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-  $(FLOW_ARGS)
+  $(FLOW_ARGS) NUM_CORES=
+ORFS = $(ORFS_THREADS)$(FLOW_THREADS)
 
 # Inputs by stage
 FLOW_RTL := $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
@@ -24,7 +26,7 @@ FLOW_SDC_INPUTS := $(FLOW_ROOT)/constraints/tmu.sdc
 FLOW_FLOORPLAN_INPUTS := $(FLOW_ROOT)/flow/layout.mk $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/macro_place.tcl \
   $(FLOW_ROOT)/flow/pdn.tcl $(FLOW_ROOT)/flow/set_rc.tcl
 FLOW_PLACE_INPUTS := $(FLOW_ROOT)/flow/pins.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl
-FLOW_CTS_INPUTS := $(FLOW_ROOT)/flow/pre_cts.tcl $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/flow/port_clock.tcl
+FLOW_CTS_INPUTS := $(FLOW_ROOT)/flow/pre_cts.tcl $(FLOW_ROOT)/flow/scan_enable.tcl $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/flow/port_clock.tcl
 FLOW_GROUTE_INPUTS :=
 FLOW_ROUTE_INPUTS :=
 FLOW_ECO_INPUTS := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_apply.tcl
@@ -86,7 +88,7 @@ $(FLOW_STAMPS)/groute.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/groute.hash
 
 route: $(FLOW_STAMPS)/route.done
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/groute.done $(FLOW_STAMPS)/route.hash
-	$(ORFS) do-5_2_route do-5_3_fillcell
+	$(ORFS_THREADS)$(FLOW_ROUTE_THREADS) do-5_2_route do-5_3_fillcell
 	touch $@
 
 # Last repairs on the routed database; writes the flow's 5_route.odb

@@ -11,17 +11,18 @@ global_connect
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # Standard-cell grid and mesh
-# Rails on M1 and M2 and straps on M5 and M6 as in the kit's grid. Sparse M7
-# straps carry the via stacks up to an M8/M9 mesh that carries power only,
-# and the M9 straps are the block's supply pins.
+# Rails on M1 and M2 and M5 straps as in the kit's grid. The macros' M4 bars
+# draw most of the current, so M6 straps stand at 2.7 um and the M7 to M9
+# mesh at 10.8 um, which the static drop needs. M6 and M7 carry little
+# signal wiring and M8 and M9 none. The M9 straps are the supply pins.
 define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
-add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
-add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {1.0} -pitch {21.6} -offset {2.0}
-add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {1.6} -pitch {21.6} -offset {4.0}
-add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing {1.6} -pitch {21.6} -offset {6.0}
+add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {2.7} -offset {0.513}
+add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {1.0} -pitch {10.8} -offset {2.0}
+add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {1.6} -pitch {10.8} -offset {4.0}
+add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing {1.6} -pitch {10.8} -offset {6.0}
 
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}

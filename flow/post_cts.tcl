@@ -1,8 +1,10 @@
 # After the tree: macros join the flops' tree, port registers move toward the
 # mean clock arrival, port delays follow it, then repair
 
-# Each macro clock pin goes on the leaf net of its own clock that is driven
-# nearest to it, so it is clocked like the flops around it.
+# Each macro clock pin gets a buffer of its own, a copy of the leaf buffer
+# of its clock that is nearest to it, driven from that buffer's input. The
+# macro is then clocked about as the flops around it are, and no leaf net
+# carries a macro pin that the tree builder did not size it for.
 proc clock_leaves {net} {
   set leaves {}
   set pending [list $net]
@@ -41,10 +43,14 @@ foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
   set inst [$block findInst $inst_name]
   set net [$block findNet $net_name]
-  lassign [$inst getLocation] x y
+  set pin [$inst findITerm $pin_name]
+  set pin_box [$pin getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best $net
   set distance 1e18
   foreach leaf [clock_leaves $net] {
+    if {[string match macro_clock_* [$leaf getName]]} continue
     lassign [driver_location $leaf] lx ly
     set d [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$d < $distance} {
@@ -52,10 +58,41 @@ foreach entry $::macro_clock_pins {
       set best $leaf
     }
   }
-  [$inst findITerm $pin_name] connect $best
-  utl::info FLW 931 "$inst_name/$pin_name on [$best getName]"
-}
 
+  # A leaf that a clock gate or the port drives has no buffer to copy
+  set leaf_buffer ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  if {$leaf_buffer eq ""} {
+    $pin connect $best
+    utl::info FLW 931 "$inst_name/$pin_name on [$best getName]"
+    continue
+  }
+
+  set master [$leaf_buffer getMaster]
+  set name [string map {. _ [ _ ] _ \\ {}} $inst_name]_$pin_name
+  set buffer [odb::dbInst_create $block $master macro_clock_buffer_$name]
+  set clock_net [odb::dbNet_create $block macro_clock_$name]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $clock_net
+  $pin connect $clock_net
+
+  # Beside the pin, outside the macro and its halo
+  set macro_box [$inst getBBox]
+  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+    set bx [expr {[$macro_box xMin] - 3 * [$block getDbUnitsPerMicron] - [$master getWidth]}]
+  } else {
+    set bx [expr {[$macro_box xMax] + 3 * [$block getDbUnitsPerMicron]}]
+  }
+  $buffer setLocation $bx [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 931 "$inst_name/$pin_name on [$buffer getName] ([$master getName]), beside [$leaf_buffer getName]"
+}
+global_connect
 
 # Port registers that the tree clocks late are pulled toward the mean, at
 # the slow corner, where the offsets are largest.

@@ -33,3 +33,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 932 "$gate_count clock gates set to [$gate_master getName]"
+
+# Scan enable
+source $::env(TMU_FLOW)/scan_enable.tcl
+global_connect

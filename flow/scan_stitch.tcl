@@ -1,4 +1,4 @@
-# Scan stitching in placement order, one clock domain per chain
+# Scan stitching in placement order by clock branch, one clock domain per chain
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -48,6 +48,31 @@ proc walk {names} {
     foreach item [lsort -integer -index 1 $direction $members] {
       lappend order [lindex $item 2]
     }
+  }
+  return $order
+}
+
+# Flops of one clock branch (a clock gate's output, or the free clock) are
+# walked together, branch after branch from south to north. A hop between
+# branches bridges their skew, and such hops took most of the hold buffers
+# on scan inputs (r07).
+proc walk_by_branch {names} {
+  set branches {}
+  foreach name $names {
+    set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+    dict lappend branches [$net getName] $name
+  }
+  set keyed {}
+  dict for {net members} $branches {
+    set y 0
+    foreach name $members {
+      set y [expr {$y + [lindex [location $name] 1]}]
+    }
+    lappend keyed [list [expr {$y / [llength $members]}] $net]
+  }
+  set order {}
+  foreach item [lsort -real -index 0 $keyed] {
+    lappend order {*}[walk [dict get $branches [lindex $item 1]]]
   }
   return $order
 }
@@ -151,11 +176,11 @@ set total [llength $sorted]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
   set last [expr {($chain + 1) * $total / $chains - 1}]
-  stitch $chain [keep_synchronizers [walk [lrange $sorted $first $last]]]
+  stitch $chain [keep_synchronizers [walk_by_branch [lrange $sorted $first $last]]]
 }
 
 # Register-port chain
-stitch 7 [keep_synchronizers [walk [scan_flops clk_csr]]]
+stitch 7 [keep_synchronizers [walk_by_branch [scan_flops clk_csr]]]
 
 set unstitched 0
 foreach inst [$block getInsts] {
