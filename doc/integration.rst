@@ -3,9 +3,11 @@ Lapua-TMU integration notes
 ===============================
 
 Lapua-TMU (``tmu``) is one hard macro, placed forty times on the GPU, one in each shader cluster. Every
-instance is identical and has its own pixel ports, L2 port, register port, clocks and resets. These
-notes give what the chip top needs to place, connect, time and power it. The ports themselves are
-specified in the Lapua-TMU interface.
+instance is identical and has its own pixel ports, L2 port, register port, clocks, resets and scan
+chains. These notes give what the chip top needs to place, connect, time and power it. The behaviour
+at the ports is specified in the Lapua-TMU interface. Figures marked run r07 come from the final
+database of that run (flow scripts of commit 7efa701, RTL of commit 3b089c0), which is also the
+database behind the views in ``build/views/``. The block is not signed off yet (see `Known limits`_).
 
 
 Views
@@ -22,7 +24,7 @@ Views
    * - GDS
      - layout of the block
    * - LEF
-     - outline, pins, obstructions on every routing layer, supply pins on M9
+     - outline, signal pins, obstructions on M1 to M8 over the whole outline, supply pins on M9
    * - Liberty
      - timing models ``tmu_ss.lib`` (0.63 V, 100 C) and ``tmu_ff.lib`` (0.77 V, 0 C), each written in
        a session with only its own corner loaded, clocks propagated and no driving cell on the ports
@@ -32,58 +34,132 @@ Views
      - parasitics of the routed block, extracted with the kit's rules (one set, which serves both
        corners)
    * - SDC
-     - the ``func`` constraints as timed after the tree, written as plain SDC; both modes stand in
-       ``constraints/tmu.sdc``
-
-Timing figures in the Liberty models rest on the kit's typical-only SRAM views and are estimates for
-that reason. The models leave out the 5% OCV derates and the SRAMs' 10% derate that sign-off applies,
-and give the late clock-to-output value only, so a chip's hold check on these arcs should keep some
-margin. They cover the ``func`` mode, and ``scan_en`` has no arcs.
+     - the ``func`` constraints as timed after the tree, written as plain SDC (both modes stand in
+       ``constraints/tmu.sdc``)
 
 
-Placement and pins
-==================
+Outline and pins
+================
 
-The die is 191.862 x 128.52 um (24,658 um2) with the core 1.08 um inside it on every side. In R0 the pins are placed as follows:
+The die is 191.862 x 128.52 um (24,658 um2), and the core sits 1.08 um inside it on every side. The
+pins below are given in R0, with x measured from the west edge and y from the south edge. The placer
+orders the pins inside the regions that the floorplan sets, so exact positions come from the LEF and
+can move by a few microns when the block is rebuilt.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 10 20
+   :widths: 10 44 8 8 16 14
 
    * - edge
      - ports
+     - pins
      - layer
+     - span (um)
      - connects to
    * - west
      - ``pix_in_valid``, ``pix_in_ready``, ``pix_in_data[111:0]``
+     - 114
      - M4
+     - y 0.78 to 127.69
      - pixel source in the same cluster
    * - east
      - ``pix_out_valid``, ``pix_out_ready``, ``pix_out_data[31:0]``
+     - 34
      - M4
+     - y 17.39 to 28.43
      - the cluster's return FIFO
    * - north
-     - ``l2_*``, over x 20 to 92
+     - ``l2_req_*``, ``l2_rsp_*``
+     - 300
      - M5
+     - x 74.99 to 103.69
      - L2 crossbar, far from the block
    * - south
-     - ``csr_*``, ``clk``, ``clk_csr``, ``rst_n``, ``rst_csr_n``, ``scan_*``
+     - ``csr_*``, ``clk``, ``clk_csr``, ``rst_n``, ``rst_csr_n``
+     - 87
      - M5
-     - cluster control, clock and scan
+     - x 62.51 to 98.80
+     - cluster control, clocks and resets
+   * - south
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 17
+     - M5
+     - x 1.45 to 183.95
+     - the chip's scan network
 
-The block uses M1 to M7 for signals and M8 and M9 for its power mesh, so top-level signals route around
-it, not over it. It may be placed in R0 or MY, which swaps the west and east edges.
+The clock pins are ``clk`` at x 62.51 and ``clk_csr`` at x 79.31, and the reset pins ``rst_n`` at x
+98.03 and ``rst_csr_n`` at x 79.21, all on the south edge. The block routes its signals on M1 to M7,
+and the LEF obstructs M1 to M8 over the whole outline. M9 holds only the block's supply straps, so no
+chip signal crosses the block, and the channels between instances must carry the cluster's wiring.
+
+Orientation
+-----------
+
+The block may be placed in R0 or MY. MY swaps the west and east edges, so the pixel input then faces
+east, and every x position above becomes 191.862 - x. The other orientations are not allowed, because
+they move the L2 port off the north edge.
 
 
-Supplies and IR drop
-====================
+Supplies and power grid
+=======================
 
-``VDD`` and ``VSS`` are on M9 and connect to the chip's mesh. The specification allows at most 3% static
-IR drop per rail, and that limit is shared between the levels because their drops add. The block takes
-the full 3% (18.9 mV at 0.63 V) from its M9 pins down, so the drop from the chip's bumps to those pins
-must be budgeted by the top on top of it. The block's IR analysis uses these macro budgets, which are
-estimates since the models are abstract: 1.2 mW for each ``fakeram7_256x32``, 0.6 mW for each
-``fakeram7_64x28`` and 1.5 mW for each register file, 10.2 mW an instance.
+``VDD`` and ``VSS`` are the block's M9 straps, nine a net, each 1.6 um wide and running the full
+height of the core (y 1.071 to 127.449). In R0 their west edges are at these x positions, 21.6 um apart
+for each net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - net
+     - west edge of each strap in R0 (um)
+   * - ``VSS``
+     - 6.28, 27.88, 49.48, 71.08, 92.68, 114.28, 135.88, 157.48, 179.08
+   * - ``VDD``
+     - 9.48, 31.08, 52.68, 74.28, 95.88, 117.48, 139.08, 160.68, 182.28
+
+In MY the first ``VDD`` strap starts at x 7.982 and the first ``VSS`` strap at x 11.182, at the same
+pitch. Because the LEF leaves M9 open over the block, the chip's M9 straps that pass over an instance
+must land exactly on the block's straps of the same net, or stay off the block. With a chip M9 grid
+at the same 21.6 um pitch, each R0 instance is then placed on a 21.6 um step in x from the first, and
+MY instances are offset from the R0 steps by 1.498 um.
+
+Below M9 the grid of run r07 has an M8 mesh (1.6 um straps at 21.6 um), M7 straps (0.544 um at
+21.6 um), M5 and M6 straps at 5.4 um, and M1 and M2 rails. The grid will be redone in the next layout
+pass to bring the static drop within its budget (see the Lapua-TMU specification, Power grid), so
+these M7 to M9 pitches and the strap positions above are those of run r07 and will be refreshed with
+it.
+
+IR drop
+-------
+
+The specification allows at most 3% static IR drop per rail, and that limit is shared between the
+block and the chip because their drops add. Sign-off measures the block's own drop at the typical
+corner (0.7 V), with ideal supplies at the M9 straps and the current of the workload run. Each
+instance draws about 102 mA a rail on that run (71.4 mW at 0.7 V, macros estimated).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - rail
+     - run r07
+     - budget
+     - share left to the chip's grid
+   * - ``VDD``
+     - 4.45% (31.2 mV)
+     - 3% (21 mV)
+     - none, 1.45 points over
+   * - ``VSS``
+     - 4.57% (32.0 mV)
+     - 3% (21 mV)
+     - none, 1.57 points over
+
+The worst point on both rails is the reorder buffer's register file on the east edge. As it stands the
+block uses more than the whole budget, so until the next layout pass lowers it, any drop in the chip's
+grid from the bumps to the M9 straps comes on top and the sum misses the limit. The figures will be
+refreshed with the new grid, and the chip's share is what the block leaves below 3%. The macro currents
+in the analysis are estimates, since the SRAM models are abstract.
 
 
 Clocks and resets
@@ -91,7 +167,7 @@ Clocks and resets
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 18 48
+   :widths: 14 14 14 58
 
    * - clock
      - ``func``
@@ -100,66 +176,192 @@ Clocks and resets
    * - ``clk``
      - 0.889 ns
      - 5.0 ns
-     - balanced by the top to the block pin, with the insertion delay taken from the Liberty model
+     - core clock, every unit and scan chains 0 to 6
    * - ``clk_csr``
      - 4.0 ns
      - 5.0 ns
-     - asynchronous to ``clk``
+     - register-port clock, asynchronous to ``clk``, scan chain 7
 
-The port budgets assume that the top delivers ``clk`` to the block and to its neighbours with the same
-mean arrival. Skew between them comes out of the external part of the budget:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 30 40
-
-   * - ports
-     - external budget
-     - assumption at the pin
-   * - ``pix_in_*``, ``pix_out_*``
-     - 356 ps
-     - BUFx4-class driver, 10 fF load
-   * - ``l2_*``
-     - 489 ps
-     - as above, with repeaters on the top's route
-   * - ``csr_*``
-     - 2.0 ns on ``clk_csr``
-     - as above
-
-``rst_n`` and ``rst_csr_n`` are asynchronous and are synchronized inside the block, so the top needs no
-synchronizer. ``rst_n`` must be low for at least 16 ``clk`` cycles and ``rst_csr_n`` for at least 8
-``clk_csr`` cycles, with both clocks running, in any order. The cluster's L2 port must be reset with
-``rst_n``, because the block discards its outstanding requests and expects no return for them, and the
-register-port master with ``rst_csr_n``.
-
-
-Scan
-====
-
-There are eight chains, stitched in placement order: chains 0 to 6 on ``clk`` and chain 7 on
-``clk_csr``. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. ``scan_en`` is high during
-shift, which also opens every clock gate, and must be held low in functional mode. Shift runs at 5.0 ns
-on both clocks. The chain lengths are reported by the scan script of the flow.
-
-
-Power
-=====
-
-The block is delivered with two power figures, each with the activity it came from:
+The two clocks need no phase or frequency relation, because every signal between them passes a
+two-flop synchronizer or is held stable under a synchronized level. The Liberty models carry the
+block's clock-tree latency from pin to registers as the clock pins' tree-path arcs, so the chip's tree
+can balance ``clk`` at the block's pin against its neighbours:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
-   * - figure
-     - activity
-     - value
-   * - full load
-     - sustained all-hit workload of the testbench, one pixel a clock
-     - not yet measured
-   * - idle
-     - no quad in flight, both clocks running, unit enabled
-     - not yet measured
+   * - pin
+     - SS, min to max (ps)
+     - FF, min to max (ps)
+   * - ``clk``
+     - 299 to 481
+     - 206 to 338
+   * - ``clk_csr``
+     - 116 to 125
+     - 72 to 78
 
-The specification holds idle at most 15% of full load. The GPU's idle budget covers forty parked units,
-so the chip's idle figure is forty times the block's.
+Sign-off puts the mean ``clk`` arrival at the registers 423 ps after the pin at SS (320 ps at TT,
+263 ps at FF) in run r07. The port budgets below are taken against that mean arrival, so the chip
+should deliver ``clk`` to the block and to its neighbours such that their registers see the same mean
+arrival. Skew between them comes out of the external part of the budget.
+
+``rst_n`` and ``rst_csr_n`` are asynchronous, active low and synchronized inside the block, so the
+chip needs no synchronizer. ``rst_n`` must be low for at least 16 ``clk`` cycles (14.2 ns) and
+``rst_csr_n`` for at least 8 ``clk_csr`` cycles (32 ns), with both clocks running, in any order and
+with any overlap. The 16-cycle length of ``rst_n`` is derived with ``clk_csr`` at 4.0 ns (Lapua-TMU
+specification, Resets), so a slower register clock needs a longer core reset. The cluster's L2 port
+must be reset with ``rst_n``, because the block drops its outstanding requests and expects no return
+for them, and the register-port master with ``rst_csr_n``. What each reset does at the ports is
+specified in the Lapua-TMU interface (Resets).
+
+
+Port timing
+===========
+
+Every budget is the external part of the period, taken against the mean clock arrival at the block's
+registers, with 27 ps setup and 8 ps hold uncertainty. Minimum delays are 0 ps on every port. Sign-off
+drives every input with ``BUFx4_ASAP7_75t_R`` and loads every output with 10 fF, so the chip must
+present no weaker driver and no heavier load at the block's pins, with repeaters on long routes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 38
+
+   * - ports
+     - clock
+     - external budget
+     - notes
+   * - ``pix_in_*``, ``pix_out_*``
+     - ``clk``
+     - 356 ps
+     - neighbours in the same cluster, short routes
+   * - ``l2_*``
+     - ``clk``
+     - 489 ps
+     - far crossbar, every L2 port registered at the pin
+   * - ``csr_*``
+     - ``clk_csr``
+     - 2.0 ns
+     - four-phase handshake
+   * - ``scan_in``, ``scan_out``
+     - own chain's clock
+     - 40% of the period (2.0 ns in ``shift``)
+     - tester budget
+   * - ``scan_en``
+     - ``clk``
+     - 0 ps
+     - its tree inside the block takes the whole period
+
+Reset pins are not timed against a clock. The block bounds each reset path from its pin to its
+synchronizer at one period of that synchronizer's clock.
+
+
+Scan
+====
+
+Every flop is a scan flop, in eight chains stitched in placement order. ``scan_in[i]`` and
+``scan_out[i]`` are the ends of chain i. ``scan_en`` is high during shift, which also opens every clock
+gate, and must be held low in functional mode. Shift runs at 5.0 ns on both clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - chain
+     - clock
+     - flops (run r07)
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 3, 5
+     - ``clk``
+     - 1,566 each
+     - same polarity
+   * - 2, 4, 6
+     - ``clk``
+     - 1,567 each
+     - inverted
+   * - 7
+     - ``clk_csr``
+     - 54
+     - same polarity
+
+A shift of every chain through the netlist of run r07 (``scripts/scan_shift.sh``) delays each pattern
+by exactly the chain length, with no mismatch. Chain lengths and polarities follow the stitching and
+can change when the block is rebuilt, so the test program should take them from the netlist that is
+delivered.
+
+
+Registers
+=========
+
+The register port, its handshake and the register map are specified in the Lapua-TMU interface
+(Register port, Register map), and what happens when accesses meet traffic or each other in the same
+document (Where requests meet). A state write waits until no quad is in flight and stops the
+admission of new quads meanwhile, so a write in mid-stream stalls the pixel input while the quads in
+flight drain.
+
+
+Power
+=====
+
+The block is delivered with two figures measured on the workload run of the testbench, on the netlist
+of run r07 with parasitics extracted from the routing. Both are at the typical corner (TT, 0.7 V,
+25 C), the only corner at which the macros have views, and both windows annotate all 304,702 pins from
+the run's activity. The full-load window runs from the first to the last result of four all-hit passes
+over warm caches, at one pixel a clock. The idle window is the 300 cycles that start 16 cycles after
+that stream has drained, with no quad in flight, the unit enabled and both clocks running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 18 18 26
+
+   * - window
+     - time (ns)
+     - standard cells (mW)
+     - of which clock network (mW)
+     - macros (mW, estimate)
+   * - full load
+     - 995.680 to 2,815.463
+     - 35.21
+     - 12.41
+     - 37.43
+   * - idle
+     - 2,831.910 to 3,098.610
+     - 1.95
+     - 1.47
+     - 1.29
+
+The idle ratio is standard-cell idle power over standard-cell full-load power, 1.95 / 35.21 = 5.53%,
+against the specification's 15%. The clock network is the tree's buffers and the clock gates, and its
+power is part of the standard-cell figure. The macro figures rest on the abstract SRAM models and are
+estimates. For forty units the chip's idle figure is forty times the block's, 78 mW of standard cells
+and 52 mW of macros (estimate).
+
+Sign-off's own power check reads the whole workload run (3,100 ns, TT, all 303,463 pins annotated)
+and gives 71.4 mW, of which 40.7 mW is macros (estimate) and 11.3 mW the clock network. The activity
+of both comes from a simulation without cell delays, so glitch power is left out.
+
+The figures are rebuilt with ``make own-checks``, which runs ``scripts/power_windows.sh`` on the final
+database and writes ``build/own/power.log``, or with ``scripts/power_windows.sh DATABASE.odb`` for
+another database. ``make signoff`` gives the sign-off figure in ``build/signoff/tmu/report.json``. The
+Liberty models hold no power data, so the chip's power analysis takes the block's figures from here.
+
+
+Known limits
+============
+
+* The block is not signed off. ``make signoff`` on run r07 ends in SIGNOFF OPEN with four failing
+  checks, each listed in ``signoff/pending``: static IR drop (above), one setup endpoint at -8.6 ps
+  (``l2_rsp_valid`` into the L2 fill register's clock gate), the clock slew at four register pins of
+  ``u_fetch1`` and the slew at ten scan-enable pins.
+* The SRAM and register-file views are typical only. Sign-off times them with a 10% derate each way and
+  5% OCV on every cell and net, and the Liberty models leave both out. The models give the late
+  clock-to-output value only, so a chip's hold check on these arcs should keep some margin. Every
+  timing and power figure that rests on the macros is an estimate.
+* The Liberty models cover the ``func`` mode. ``scan_en`` has no arcs, and shift timing at the chip
+  level has to come from the SDC and netlist.
+* In the run r07 views ``csr_rdata`` is driven from the core's read-data register on ``clk``, so its
+  arcs in the Liberty models are related to ``clk``. The data is stable while ``csr_ack`` is high, and
+  the master must sample it only then.
+* The supply straps, pin positions, chain lengths and the IR figures will change with the next layout
+  pass, and these notes will be refreshed with it.

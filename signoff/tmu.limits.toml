@@ -2,6 +2,9 @@
 
 kind = "block"
 kit = "asap7"
+
+# Size ceiling: twice the estimate of about 48,000 placed cells, since
+# synthesis settings alone move the count by half
 cells = 96000
 
 [limits]
@@ -69,3 +72,8 @@ min = 1000
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 24
+
+# Outline fixed at RTL freeze: 191.862 x 128.52 um, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24660
