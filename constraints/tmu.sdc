@@ -66,50 +66,87 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set csr_clock [at_mean_arrival clk_csr]
+set core_late $core_clock
+set core_early $core_clock
+set csr_late $csr_clock
+set csr_early $csr_clock
+
+# Reference registers by corner
+# Sign-off loads one corner at a time, so each corner counts the port
+# budgets from a register at its own mean arrival. With both corners loaded,
+# the flow's single register sat 48 ps after the mean at SS and 58 ps before
+# the L2 return register at FF, which cost six hold buffers on every L2 input
+# and setup on the same paths (r08). The flow takes the late budgets from the
+# register nearest the slow corner's mean and the early ones from the
+# register nearest the fast corner's.
+proc corner_reference {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means $corner]} {
+    return [at_mean_arrival $clock]
+  }
+  set mean [dict get $means $corner]
+  set best ""
+  set distance 1e30
+  dict for {pin corners} $pins {
+    if {![dict exists $corners $corner]} continue
+    set offset [expr {abs([dict get $corners $corner] - $mean)}]
+    if {$offset < $distance} {
+      set distance $offset
+      set best $pin
+    }
+  }
+  return [list -clock $name -reference_pin $best]
+}
+if {$mode eq "flow"} {
+  set core_late [corner_reference clk slow]
+  set core_early [corner_reference clk fast]
+  set csr_late [corner_reference clk_csr slow]
+  set csr_early [corner_reference clk_csr fast]
+}
 
 # Pixel input and output, west and east
 set pixel_inputs [get_ports {pix_in_valid pix_in_data[*] pix_out_ready}]
 set pixel_outputs [get_ports {pix_in_ready pix_out_valid pix_out_data[*]}]
-set_input_delay {*}$core_clock -max 356 $pixel_inputs
-set_input_delay {*}$core_clock -min 0 $pixel_inputs
-set_output_delay {*}$core_clock -max 356 $pixel_outputs
-set_output_delay {*}$core_clock -min 0 $pixel_outputs
+set_input_delay {*}$core_late -max 356 $pixel_inputs
+set_input_delay {*}$core_early -min -add_delay 0 $pixel_inputs
+set_output_delay {*}$core_late -max 356 $pixel_outputs
+set_output_delay {*}$core_early -min -add_delay 0 $pixel_outputs
 
 # L2 port, north
 set l2_inputs [get_ports {l2_req_ready l2_rsp_valid l2_rsp_data[*]}]
 set l2_outputs [get_ports {l2_req_valid l2_req_data[*] l2_rsp_ready}]
-set_input_delay {*}$core_clock -max 489 $l2_inputs
-set_input_delay {*}$core_clock -min 0 $l2_inputs
-set_output_delay {*}$core_clock -max 489 $l2_outputs
-set_output_delay {*}$core_clock -min 0 $l2_outputs
+set_input_delay {*}$core_late -max 489 $l2_inputs
+set_input_delay {*}$core_early -min -add_delay 0 $l2_inputs
+set_output_delay {*}$core_late -max 489 $l2_outputs
+set_output_delay {*}$core_early -min -add_delay 0 $l2_outputs
 
 # Register port, south, on clk_csr
 set csr_inputs [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*]}]
 set csr_outputs [get_ports {csr_ack csr_rdata[*]}]
-set_input_delay {*}$csr_clock -max 2000 $csr_inputs
-set_input_delay {*}$csr_clock -min 0 $csr_inputs
-set_output_delay {*}$csr_clock -max 2000 $csr_outputs
-set_output_delay {*}$csr_clock -min 0 $csr_outputs
+set_input_delay {*}$csr_late -max 2000 $csr_inputs
+set_input_delay {*}$csr_early -min -add_delay 0 $csr_inputs
+set_output_delay {*}$csr_late -max 2000 $csr_outputs
+set_output_delay {*}$csr_early -min -add_delay 0 $csr_outputs
 
 # Scan, south
 # Chains 0 to 6 shift on clk and chain 7 on clk_csr. The tester's budget is
 # taken as 40% of the period, like the pixel ports.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_clock -max [expr {0.4 * $core_period}] $core_scan_inputs
-set_input_delay {*}$core_clock -min 0 $core_scan_inputs
-set_output_delay {*}$core_clock -max [expr {0.4 * $core_period}] $core_scan_outputs
-set_output_delay {*}$core_clock -min 0 $core_scan_outputs
-set_input_delay {*}$csr_clock -max [expr {0.4 * $csr_period}] [get_ports {scan_in[7]}]
-set_input_delay {*}$csr_clock -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$csr_clock -max [expr {0.4 * $csr_period}] [get_ports {scan_out[7]}]
-set_output_delay {*}$csr_clock -min 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$core_late -max [expr {0.4 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_early -min -add_delay 0 $core_scan_inputs
+set_output_delay {*}$core_late -max [expr {0.4 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_early -min -add_delay 0 $core_scan_outputs
+set_input_delay {*}$csr_late -max [expr {0.4 * $csr_period}] [get_ports {scan_in[7]}]
+set_input_delay {*}$csr_early -min -add_delay 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$csr_late -max [expr {0.4 * $csr_period}] [get_ports {scan_out[7]}]
+set_output_delay {*}$csr_early -min -add_delay 0 [get_ports {scan_out[7]}]
 
 # Scan enable reaches the SE pins of both domains. It settles long before a
 # capture edge, so its tree is given the whole core period. Its paths into
 # clk_csr registers fall under the crossing bound below.
-set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$core_late -max 0 [get_ports scan_en]
+set_input_delay {*}$core_early -min -add_delay 0 [get_ports scan_en]
 
 # Resets
 # rst_n and rst_csr_n are asynchronous and end in two-flop synchronizers in

@@ -6,23 +6,27 @@
 # the same session left the detailed router with over a million violations
 # (run r07), so buffers are left to the stages before routing.
 
+# Each pass loads one corner, as sign-off does, so that every slack is read
+# against that corner's own reference register. The setup pass works at SS,
+# the hold pass at FF on top of the setup swaps, and the check pass at SS
+# again takes back any hold swap that breaks setup.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
+set pass $::env(ECO_PASS)
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_4_eco_swaps.tcl"}]
 
 # Parasitics from the routed wires
-# One extraction, read into each corner on its own: a single read_spef
-# leaves the fast corner with the slow one's wire delays. Extraction drops
-# the router's patch wires from the database in memory, and a database
-# written after it broke the minimum-area and via-enclosure rules (r07), so
-# this session writes only its list of swaps, and flow/eco_apply.tcl makes
-# them on the routed database.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+# Extraction drops the router's patch wires from the database in memory, and
+# a database written after it broke the minimum-area and via-enclosure rules
+# (r07), so these sessions write only lists of swaps, and flow/eco_apply.tcl
+# makes them on the routed database. The first pass extracts, the others read
+# its SPEF, since a swap moves no wire.
+if {$pass eq "setup"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
 }
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 
 # Constraints
 # Port budgets count from the registers' mean clock arrival, which the SDC
@@ -36,6 +40,31 @@ set_propagated_clock [all_clocks]
 set routed_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Swaps of the earlier passes
+proc eco_swap {name master_name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    utl::error FLW 946 "no instance $name or master $master_name"
+  }
+  $inst swapMaster $master
+}
+set earlier {}
+if {[info exists ::env(ECO_INPUT)]} {
+  set lines [split [string trim [read [open $::env(RESULTS_DIR)/$::env(ECO_INPUT)]]] "\n"]
+  foreach line $lines {
+    if {$line eq ""} continue
+    eval $line
+    dict set earlier [lindex $line 1] [lindex $line 2]
+  }
+  utl::info FLW 948 "[dict size $earlier] swaps of the earlier passes applied"
+}
+
+# Timing names leave brackets bare, and the database escapes them
+proc find_inst {name} {
+  return [[ord::get_db_block] findInst [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
 }
 
 proc report_slack {label} {
@@ -82,10 +111,13 @@ proc vt_repair {side} {
     }
     foreach cells $path_cells {
       foreach name $cells {
-        set inst [[ord::get_db_block] findInst $name]
+        set inst [find_inst $name]
         if {$inst eq "NULL"} continue
         set old [$inst getMaster]
-        if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$old getName]] || [$old isBlock]} continue
+        # A scan flop may go to a slower threshold voltage for hold, where a
+        # scan-in path has no other cell left to slow down.
+        set fixed [expr {$side eq "min" ? {^(DFF|ICG|DHL|DLL|ASYNC)} : {^(DFF|SDF|ICG|DHL|DLL|ASYNC)}}]
+        if {[regexp $fixed [$old getName]] || [$old isBlock]} continue
         set new [vt_variant [$old getName] $side]
         if {$new eq "" || $new eq "NULL"} continue
         set before [sta::worst_slack_cmd $side]
@@ -144,7 +176,7 @@ proc vt_margin {margin} {
       if {[catch {get_property $pin slack_max}]} continue
       foreach name $cells {
         if {[get_property $pin slack_max] >= $margin} break
-        set inst [[ord::get_db_block] findInst $name]
+        set inst [find_inst $name]
         if {$inst eq "NULL"} continue
         set old [$inst getMaster]
         if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$old getName]] || [$old isBlock]} continue
@@ -170,50 +202,88 @@ proc vt_margin {margin} {
   return $swapped
 }
 
-set swapped_setup [vt_repair max]
-incr swapped_setup [vt_margin 30]
-report_slack "setup swaps"
-set swapped_hold [vt_repair min]
+set swapped_setup 0
+set swapped_hold 0
+set taken_back 0
+lassign [report_slack "$pass pass, routed"] setup hold
+if {$pass eq "setup"} {
+  set swapped_setup [vt_repair max]
+  incr swapped_setup [vt_margin 30]
+} elseif {$pass eq "hold"} {
+  set swapped_hold [vt_repair min]
+} else {
+  # A hold swap on a path that now fails setup goes back to its setup-pass cell
+  set before [open $::env(RESULTS_DIR)/$::env(ECO_SETUP_SWAPS)]
+  set setup_masters {}
+  foreach line [split [string trim [read $before]] "\n"] {
+    if {$line ne ""} { dict set setup_masters [lindex $line 1] [lindex $line 2] }
+  }
+  close $before
+  set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
+  set path_cells {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        dict set path_cells [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+  foreach name [dict keys $path_cells] {
+    set inst [find_inst $name]
+    if {$inst eq "NULL"} continue
+    set current [[$inst getMaster] getName]
+    set key [$inst getName]
+    set wanted [expr {[dict exists $setup_masters $key] ? [dict get $setup_masters $key] : [dict get $routed_masters $key]}]
+    if {$current ne $wanted} {
+      $inst swapMaster [[ord::get_db] findMaster $wanted]
+      incr taken_back
+    }
+  }
+  utl::info FLW 949 "$taken_back hold swaps taken back on failing setup paths"
+}
+report_slack "$pass pass, swaps made"
 
 # Slew margin
 # Sign-off's extraction gave scan-enable pins 336 ps at SS against the 320 ps
 # limit where the flow saw them inside it (r07). Drivers of pins above 280 ps
 # go to the fastest threshold voltage of their footprint while hold stays met.
-set_max_transition 280 [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
-set drivers {}
-foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> name]} continue
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} continue
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-  }
-}
 set swapped_slew 0
-foreach name [dict keys $drivers] {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} continue
-  set old [$inst getMaster]
-  set fastest $old
-  while {[set next [vt_variant [$fastest getName] max]] ne "" && $next ne "NULL"} {
-    set fastest $next
+if {$pass eq "setup"} {
+  set_max_transition 280 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
   }
-  if {$fastest eq $old} continue
-  set before_hold [sta::worst_slack_cmd min]
-  $inst swapMaster $fastest
-  if {[sta::worst_slack_cmd min] < 0 && [sta::worst_slack_cmd min] < $before_hold} {
-    $inst swapMaster $old
-  } else {
-    incr swapped_slew
+  set swapped_slew 0
+  foreach name [dict keys $drivers] {
+    set inst [find_inst $name]
+    if {$inst eq "NULL"} continue
+    set old [$inst getMaster]
+    set fastest $old
+    while {[set next [vt_variant [$fastest getName] max]] ne "" && $next ne "NULL"} {
+      set fastest $next
+    }
+    if {$fastest eq $old} continue
+    set before_hold [sta::worst_slack_cmd min]
+    $inst swapMaster $fastest
+    if {[sta::worst_slack_cmd min] < 0 && [sta::worst_slack_cmd min] < $before_hold} {
+      $inst swapMaster $old
+    } else {
+      incr swapped_slew
+    }
   }
+  utl::info FLW 944 "[dict size $drivers] drivers of pins over 280 ps, $swapped_slew set faster"
 }
-utl::info FLW 944 "[dict size $drivers] drivers of pins over 280 ps, $swapped_slew set faster"
 utl::info FLW 943 "$swapped_setup cells swapped for setup, $swapped_hold for hold"
-
-report_slack "after repair"
 
 # Swaps for flow/eco_apply.tcl
 set swaps [open $::env(RESULTS_DIR)/$output w]

@@ -94,7 +94,13 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/groute.done $(FLOW_STAMPS)/route.hash
 # Last repairs on the routed database; writes the flow's 5_route.odb
 eco: $(FLOW_STAMPS)/eco.done
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.hash
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_setup \
+	  ECO_PASS=setup ECO_OUTPUT=5_4_eco_setup_swaps.tcl
+	$(ORFS) CORNERS=fast run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
+	  ECO_PASS=hold ECO_INPUT=5_4_eco_setup_swaps.tcl ECO_OUTPUT=5_4_eco_hold_swaps.tcl
+	$(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_check \
+	  ECO_PASS=check ECO_INPUT=5_4_eco_hold_swaps.tcl ECO_SETUP_SWAPS=5_4_eco_setup_swaps.tcl \
+	  ECO_OUTPUT=5_4_eco_swaps.tcl
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 	touch $@

@@ -23,6 +23,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TMU_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TMU_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# The tree builder grouped the flops of a gated branch by its buffer's load
+# limit alone, so leaf nets spread up to 60 um and their clock pins reached
+# 100 ps at TT against 60 (r08). Leaf clusters are held to 20 um.
+export CTS_CLUSTER_DIAMETER = 20
 
 # Routing
 export MIN_ROUTING_LAYER = M2
