@@ -88,6 +88,16 @@ stage did not produce the figure.
      - 0
      - 14,736 (12,465 cells, 2,271 macros) / 61.9%; 89,407 cells
 
+   * - r08
+     - RTL of 288fe56; denser upper grid, scan-enable tree, macro clock buffers (flow of 7e2bb22)
+     - GDS and a whole sign-off run
+     - -3.3 (sign-off)
+     - -3.3 (sign-off)
+     - -1.2 (sign-off)
+     - 0
+     - 0
+     - 14,701 (12,430 cells, 2,271 macros); 88,835 cells (13,288 hold buffers)
+
 Records:
 
 - ``r01_first_netlist.rst``: the first netlist, and why the arithmetic units were rewritten.
@@ -98,5 +108,7 @@ Records:
 - ``r06_port_clock.rst``: late port registers, and the delay buffers taken out above them.
 - ``r07_route.rst``: the first detailed route, the repair on the routed database, and the first two
   whole sign-off runs.
+- ``r08_closure.rst``: the first closure pass: grid, scan enable, macro clocks, the cause of the
+  gap between the flow's and sign-off's timing, and the hold buffers by class.
 
 ``signoff.csv`` holds the main figures of the last whole run, as ``signoff run --record`` wrote them.
