@@ -243,8 +243,8 @@ checks, whose results are in the specification (Verification).
        at once by a read of another register or a write of the one just read, and the ``csr_rdata``
        stability monitor in every run
      - covered: ``registers`` passes. With the port register loading one ``clk_csr`` edge late (a
-       scratch copy of the RTL) the case fails at its first read. The sign-off crossing check has not
-       been run since the change
+       scratch copy of the RTL) the case fails at its first read. Sign-off ``crossings`` passed 7 of
+       7 on run r08 with the read data declared as a qualified crossing
    * - ST-1
      - medium
      - Sign-off timing of run r07 found setup -8.6 ps from the input ``l2_rsp_valid`` into the enable
@@ -255,8 +255,9 @@ checks, whose results are in the specification (Verification).
        cycle in which ``l2_rsp_ready`` is high and a line is outstanding, so registers alone enable
        their gate. The caches read them only under ``fill_valid``.
      - every testbench run (all of them fill lines), coverage and mutants, sign-off timing
-     - bench covered: the twelve runs, coverage and mutants pass on the changed RTL. Timing has not
-       been rerun on a new layout, so the miss stays in the pending list
+     - covered: the twelve runs, coverage and mutants pass on the changed RTL, and sign-off timing of
+       run r08 has no path from an input port into a clock-gate enable among its misses. Run r08
+       still missed setup by 3.3 ps on an L2 data input, for another cause (run record r08)
    * - R-2
      - low
      - Two mutants of the sign-off draw survive, both root clock-gate enable terms: ``u_fetch1.busy``

@@ -98,6 +98,16 @@ stage did not produce the figure.
      - 0
      - 14,701 (12,430 cells, 2,271 macros); 88,835 cells (13,288 hold buffers)
 
+   * - r09
+     - commit 5c3bc99 from an empty ``build/`` (``make signoff``); stopped in detailed routing
+     - global route with repair
+     - -3.0 (flow)
+     - -3.0 (flow)
+     - met, 10 ps margin (flow)
+     - 0
+     - -
+     - 84,036 cells (5,149 hold buffers)
+
 Records:
 
 - ``r01_first_netlist.rst``: the first netlist, and why the arithmetic units were rewritten.
@@ -110,5 +120,6 @@ Records:
   whole sign-off runs.
 - ``r08_closure.rst``: the first closure pass: grid, scan enable, macro clocks, the cause of the
   gap between the flow's and sign-off's timing, and the hold buffers by class.
+- ``r09_clean.rst``: ``make signoff`` of 5c3bc99 from an empty build folder, to global route.
 
 ``signoff.csv`` holds the main figures of the last whole run, as ``signoff run --record`` wrote them.

@@ -26,9 +26,12 @@ the static IR drop (1.85% against 3%) and the scan-enable slew, and the macro cl
 clock slew limit. Still failing in r08: setup -3.3 ps on one L2 data input and hold -1.2 ps on one
 scan-in pin (both traced to the flow's single reference register with two corners loaded, run
 record r08), and the clock slew at 59 register clock pins of gated branches in `u_fetch2` (99.6 ps
-at TT against 60). Commit 5c3bc99 carries the fixes for all three; a `make signoff` of that commit
-from an empty `build/` has not finished yet, so no figure below comes from it. Timing and power rest
-on the typical-only SRAM views (derated by 10% for timing), so those figures are estimates.
+at TT against 60). Commit 5c3bc99 carries the fixes for all three. A `make signoff` of that commit
+from an empty `build/` (run r09) reached detailed routing and was stopped there: after the tree no
+register clock pin was over 60 ps at TT (placement parasitics), hold buffers fell from 13,288 to
+5,149, and the global-route repair left setup at -3.0 ps on one endpoint with hold met. It has no
+sign-off figure, so the table below still comes from r08. Timing and power rest on the typical-only
+SRAM views (derated by 10% for timing), so those figures are estimates.
 
 | target (specification) | bound | measured (run r08 unless named) | from |
 |---|---|---|---|
@@ -50,12 +53,16 @@ on the typical-only SRAM views (derated by 10% for timing), so those figures are
 
 Open items:
 
-- The three r08 misses above, with their fixes in 5c3bc99 not yet proven by a whole run.
-- Hold buffers are 15% of the placed cells; stitching the chains by clock branch (in 5c3bc99) cuts
-  the hops between branches from 5,876 to 537 on the same placement.
+- A whole `make signoff` of 5c3bc99 (or later) from an empty `build/`, which must show whether the
+  three r08 misses are closed. Until then `signoff/pending` keeps only the clock slew row, and the
+  slack misses of r08 have no row, so a run that still misses them ends in SIGNOFF FAIL.
+- Hold buffers are 6% of the placed cells in r09 at global route (15% in r08).
 - Review rows R-2 (two mutant survivors that only a bench inside the block can see) and R-3 (the
   second cache's allocate state placed away from its banks, without a timing cost) stay open.
-- The own checks (scan shift, power windows, cell figures) were not rerun on r08.
+- The own checks (scan shift, power windows, cell figures) were last run on r07. The Sizing
+  section of the specification and the integration notes give r07 figures.
+- Release 1.0 (views from the signed-off database, power figures of the final run, `--release`)
+  has not started.
 
 ## Layout of the repository
 
