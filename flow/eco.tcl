@@ -11,7 +11,7 @@
 # the hold pass at FF on top of the setup swaps, and the check pass at SS
 # again takes back any hold swap that breaks setup.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design 5_3_split.odb 5_1_grt.sdc
 set pass $::env(ECO_PASS)
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_4_eco_swaps.tcl"}]
 

@@ -1,7 +1,7 @@
 # Swaps of flow/eco.tcl made on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design 5_3_split.odb 5_1_grt.sdc
 
 proc eco_swap {name master_name} {
   set inst [[ord::get_db_block] findInst $name]
