@@ -758,6 +758,19 @@ data for at least two ``clk_csr`` periods before the port register takes it. The
 constrained by a maximum delay of one period of the receiving clock instead of a false path, which
 keeps them short without tying the clocks together.
 
+Clock tree
+----------
+
+The tree is built after placement with leaf clusters of at most 20 um. The macro clock pins get buffers
+of their own and are balanced with the registers, rather than hanging on the nearest register leaf
+net. Register clock pins must stay under 60 ps at TT. OpenROAD models a leaf net with the signal wire
+and routes it on M2 and M3 (36 to 46 ohm/um), so a long leaf net can pass the limit after routing
+although its estimate after the tree is well under it. We therefore check every register clock pin
+on the routed database at TT. A leaf net with a pin over 55 ps gets a copy of its driver, placed
+beside the driver, which takes the far sinks, and only the changed nets are routed again. The check
+fails the flow if any pin is still over 60 ps. In run r09 this concerned three leaf nets of 11,051
+register clock pins.
+
 State writes and local copies
 -----------------------------
 

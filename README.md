@@ -49,12 +49,13 @@ the typical-only SRAM views (derated by 10% for timing), so those figures are es
 
 Open items:
 
-- Clock slew at 14 register clock pins on three leaf nets. Their drivers switch in 11 ps; the wire on
-  M2 and M3 gives the rest, because OpenROAD models and layer-limits only non-leaf clock nets as
-  clock wire. A clock layer range at global route and a double-width reroute did not close it. A
-  split of the three nets by copies of their drivers, routed with the tree's double-spacing rule
-  lifted, reached 0 router violations and 47.1 ps worst at TT in a scratch run with setup and hold
-  as in r09 (run record r10); it is not in the flow yet and has no sign-off run.
+- Clock slew at 14 register clock pins on three leaf nets in run r09. Their drivers switch in 11 ps;
+  the wire on M2 and M3 gives the rest, because OpenROAD models and layer-limits only non-leaf clock
+  nets as clock wire. A clock layer range at global route and a double-width reroute did not close it
+  (run record r10). The ECO stage now splits such nets by copies of their drivers and routes them
+  again with the tree's double-spacing rule lifted (Clock tree in the specification). In a scratch
+  run on r09's database this reached 0 router violations and 47.1 ps worst at TT. No `make signoff`
+  with the split is recorded yet.
 - A single `make signoff` from an empty `build/` that passes, and the release 1.0 run of
   `make signoff` and `make views` from a clean checkout. `signoff run --release` has not been run.
 - Review rows R-2 (two mutant survivors that only a bench inside the block can see) and R-3 (the
