@@ -267,12 +267,25 @@ checks, whose results are in the specification (Verification).
        bench, which sees only the ports, cannot tell them apart. The hit-latency bench, which looks
        inside the block, holds every root gate open by the cycle after work reaches the unit and closed
        from four cycles after the block drains. Over all twelve runs ``c1_held`` was never high without
-       another enable term, so no test can detect the second mutant.
-     - root-gate checks of the hit-latency bench (``scripts/tag_latency.sh``), after each of 27 drains
+       another enable term, so no test has detected the second mutant.
+     - root-gate checks of the hit-latency bench (``scripts/tag_latency.sh``) after each of 27 drains,
+       and its check in every cycle that ``c1_held`` is never the only ``work_ahead`` term high; the
+       formal check ``scripts/prove_l2_gate.sh`` (a bounded model check of that claim on the whole
+       block from reset, its k-induction, and the claim without ``quads_in_flight``, which must fail)
      - open in sign-off (29 of 30 and 19 of 20 caught, against bars of 26 and 14). ``busy`` stuck at 1
-       fails the hit-latency bench (root gate open 64 cycles into the idle time), and an ``env`` enable
-       without its ``head_valid`` term fails it too. The hit-latency bench cannot join the sign-off
-       draw, because it names internal signals of the block
+       fails the hit-latency bench (root gate open 64 cycles into the idle time), and an ``env``
+       enable without its ``head_valid`` term fails it too. By reading, the ``c1_held`` term is
+       redundant: a first-cache miss held in the arbiter belongs to a pixel that waits in the first
+       cache for that line, so its quad is in flight. The hit-latency bench holds this in every cycle
+       (``c1_held`` high in 377 cycles, 43 of them with ``quads_in_flight`` the only other term), and
+       fails with 43 errors when the claim leaves ``quads_in_flight`` out (a scratch copy of the
+       bench). The bounded model check holds the claim for 40 cycles from reset, 24 after the reset,
+       while the claim without ``quads_in_flight`` fails 13 cycles after the reset. The claim is not
+       proved for unbounded time: the k-induction step ends UNKNOWN, because it needs
+       pixel-accounting invariants across the whole pipeline that are not written, so
+       ``scripts/prove_l2_gate.sh`` fails (outside CI and the own checks) and the mutant stays a
+       survivor. The hit-latency bench cannot join the sign-off draw, because it names internal
+       signals of the block
    * - R-3
      - low
      - In the layout of run r07 about 2,000 ``u_fetch2`` flops sit in the north-west quadrant, between

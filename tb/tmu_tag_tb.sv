@@ -431,6 +431,22 @@ module tmu_tag_tb;
     end
   end
 
+  // The L2 root gate's c1_held term must never be the only one high. A first-cache miss held in the
+  // arbiter belongs to a parked pixel, so a quad is in flight. Every cycle is checked, reset included.
+  int first_held_cycles = 0;
+  int first_held_alone = 0;
+
+  always @(negedge clk) begin
+    if (dut.u_l2.c1_held === 1'b1) begin
+      first_held_cycles++;
+      if (dut.u_l2.outstanding === 5'd0 && dut.u_l2.c2_held === 1'b0)
+        first_held_alone++;
+      if (dut.u_l2.rst !== 1'b1 && dut.u_l2.quads_in_flight === 6'd0 && dut.u_l2.outstanding === 5'd0 &&
+          dut.u_l2.c2_held === 1'b0)
+        report("first-cache miss held in the L2 arbiter with every other root-gate enable term low");
+    end
+  end
+
   task automatic check_idle_gates(string what);
     int last_open [UNITS] = '{default: 0};
     for (int count = 1; count <= IDLE_WINDOW; count++) begin
@@ -574,6 +590,8 @@ module tmu_tag_tb;
       $display("INFO %s root gate: closed at most %0d cycles after work arrived, last open %0d cycles after the drain",
                unit_name[unit], max_wake[unit], max_settle[unit]);
     $display("INFO %0d idle windows of %0d cycles checked", idle_windows, IDLE_WINDOW);
+    $display("INFO L2 arbiter held a first-cache miss in %0d cycles, %0d of them with no line outstanding and no second-cache miss held",
+             first_held_cycles, first_held_alone);
     $display("INFO reference counts at most %0d on a first-cache line and %0d on a second-cache way",
              first_count_peak, second_count_peak);
     $display("INFO %0d held pixels allocating in a second class in the next cycle with a beat in the skid, %0d ways taken in the cycle after their last read",
