@@ -5,9 +5,9 @@ Lapua-TMU integration notes
 Lapua-TMU (``tmu``) is one hard macro, placed forty times on the GPU, one in each shader cluster. Every
 instance is identical and has its own pixel ports, L2 port, register port, clocks, resets and scan
 chains. These notes give what the chip top needs to place, connect, time and power it. The behaviour
-at the ports is specified in the Lapua-TMU interface. Figures marked run r09 come from the final
-database of that run (RTL of commit 288fe56, flow of commit 5c3bc99), which is also the database
-behind the views in ``build/views/``. The block is not signed off yet (see `Known limits`_).
+at the ports is specified in the Lapua-TMU interface. Figures marked run r11 come from the final
+database of that run (commit 3b717bd, RTL of commit 288fe56), which is also the database behind the
+views in ``build/views/``. That run signs the block off.
 
 
 Views
@@ -50,7 +50,7 @@ Outline and pins
 ================
 
 The die is 191.862 x 128.52 um (24,658 um2), and the core sits 1.08 um inside it on every side. The
-pin centres below (run r09) are given in R0, with x measured from the west edge and y from the south
+pin centres below (run r11) are given in R0, with x measured from the west edge and y from the south
 edge. The placer orders the pins inside the regions that the floorplan sets, so exact positions come
 from the LEF and can move by a few microns when the block is rebuilt.
 
@@ -96,7 +96,7 @@ from the LEF and can move by a few microns when the block is rebuilt.
      - the chip's scan network
 
 The clock pins are ``clk`` at x 62.51 and ``clk_csr`` at x 92.08, and the reset pins ``rst_n`` at x
-129.32 and ``rst_csr_n`` at x 99.76, all on the south edge (run r09). The block routes its signals on M1 to M7,
+129.32 and ``rst_csr_n`` at x 99.76, all on the south edge (run r11). The block routes its signals on M1 to M7,
 and the LEF obstructs M1 to M8 over the whole outline. M9 holds only the block's supply straps, so no
 chip signal crosses the block, and the channels between instances must carry the cluster's wiring.
 
@@ -142,7 +142,7 @@ instance draws about 100 mA a rail on that run (70.1 mW at 0.7 V, macros estimat
    :widths: 16 22 22 40
 
    * - rail
-     - run r09
+     - run r11
      - budget
      - share left to the chip's grid
    * - ``VDD``
@@ -182,7 +182,7 @@ Clocks and resets
 The two clocks need no phase or frequency relation, because every signal between them passes a
 two-flop synchronizer or is held stable under a synchronized level. The Liberty models carry the
 block's clock-tree latency from pin to registers as the clock pins' tree-path arcs (rising edge, run
-r09), so the chip's tree can balance ``clk`` at the block's pin against its neighbours:
+r11), so the chip's tree can balance ``clk`` at the block's pin against its neighbours:
 
 .. list-table::
    :header-rows: 1
@@ -192,14 +192,14 @@ r09), so the chip's tree can balance ``clk`` at the block's pin against its neig
      - SS, min to max (ps)
      - FF, min to max (ps)
    * - ``clk``
-     - 274 to 426
-     - 175 to 286
+     - 276 to 427
+     - 177 to 287
    * - ``clk_csr``
-     - 117 to 125
+     - 118 to 125
      - 72 to 78
 
-Sign-off puts the mean ``clk`` arrival at the registers 411 ps after the pin at SS (311 ps at TT,
-255 ps at FF) in run r09. The port budgets below are taken against that mean arrival, so the chip
+Sign-off puts the mean ``clk`` arrival at the registers 412 ps after the pin at SS (311 ps at TT,
+256 ps at FF) in run r11. The port budgets below are taken against that mean arrival, so the chip
 should deliver ``clk`` to the block and to its neighbours such that their registers see the same mean
 arrival. Skew between them comes out of the external part of the budget.
 
@@ -267,7 +267,7 @@ gate, and must be held low in functional mode. Shift runs at 5.0 ns on both cloc
 
    * - chain
      - clock
-     - flops (run r09)
+     - flops (run r11)
      - ``scan_out`` against ``scan_in``
    * - 0, 1, 3, 5
      - ``clk``
@@ -282,7 +282,7 @@ gate, and must be held low in functional mode. Shift runs at 5.0 ns on both cloc
      - 86
      - same polarity
 
-A shift of every chain through the netlist of run r09 (``scripts/scan_shift.sh``) delays each pattern
+A shift of every chain through the netlist of run r11 (``scripts/scan_shift.sh``) delays each pattern
 by exactly the chain length, with no mismatch. Chain lengths and polarities follow the stitching and
 can change when the block is rebuilt, so the test program should take them from the netlist that is
 delivered.
@@ -302,9 +302,9 @@ Power
 =====
 
 The block is delivered with two figures measured on the workload run of the testbench, on the netlist
-of run r09 with parasitics extracted from the routing. Both are at the typical corner (TT, 0.7 V,
+of run r11 with parasitics extracted from the routing. Both are at the typical corner (TT, 0.7 V,
 25 C), the only corner at which the macros have views, on the ``VDD`` supply, and both windows
-annotate all 284,803 pins from the run's activity. The full-load window runs from the first to the last result of four all-hit passes
+annotate all 284,807 pins from the run's activity. The full-load window runs from the first to the last result of four all-hit passes
 over warm caches, at one pixel a clock. The idle window is the 300 cycles that start 16 cycles after
 that stream has drained, with no quad in flight, the unit enabled and both clocks running.
 
@@ -319,23 +319,23 @@ that stream has drained, with no quad in flight, the unit enabled and both clock
      - macros (mW, estimate)
    * - full load
      - 995.680 to 2,815.463
-     - 33.87
-     - 11.64
+     - 33.88
+     - 11.66
      - 37.43
    * - idle
      - 2,831.910 to 3,098.610
-     - 2.02
-     - 1.53
+     - 2.03
+     - 1.54
      - 1.29
 
-The idle ratio is standard-cell idle power over standard-cell full-load power, 2.02 / 33.87 = 5.96%,
+The idle ratio is standard-cell idle power over standard-cell full-load power, 2.03 / 33.88 = 6.00%,
 against the specification's 15%. The clock network is the tree's buffers and the clock gates, and its
 power is part of the standard-cell figure. The macro figures rest on the abstract SRAM models and are
 estimates. For forty units the chip's idle figure is forty times the block's, 81 mW of standard cells
 and 52 mW of macros (estimate).
 
-Sign-off's own power check reads the whole workload run (3,100 ns, TT, all 283,635 pins annotated)
-and gives 70.1 mW in run r09, of which 40.7 mW is macros (estimate) and 10.5 mW the clock network. The activity
+Sign-off's own power check reads the whole workload run (3,100 ns, TT, all 283,639 pins annotated)
+and gives 70.1 mW in run r11, of which 40.7 mW is macros (estimate) and 10.5 mW the clock network. The activity
 of both comes from a simulation without cell delays, so glitch power is left out.
 
 The figures are rebuilt with ``make own-checks``, which runs ``scripts/power_windows.sh`` on the final
@@ -348,10 +348,6 @@ Liberty models hold no power data, so the chip's power analysis takes the block'
 Known limits
 ============
 
-* The block is not signed off. ``make signoff`` of run r09 ends in SIGNOFF OPEN with one failing check,
-  listed in ``signoff/pending``: the clock slew at TT is 66.8 ps against 60 at 14 of 11,051 register
-  clock pins, on three leaf nets routed on M2 and M3. Every other check passes, with setup +0.4 ps at
-  SS and hold +1.7 ps at FF.
 * The SRAM and register-file views are typical only. Sign-off times them with a 10% derate each way and
   5% OCV on every cell and net, and the Liberty models leave both out. The models give the late
   clock-to-output value only, so a chip's hold check on these arcs should keep some margin. Every
@@ -359,7 +355,8 @@ Known limits
 * The Liberty models cover the ``func`` mode. ``scan_en`` has no arcs, and shift timing at the chip
   level has to come from the SDC and netlist. Twelve inputs reach no cell and seven outputs are tied,
   so they have no arcs either.
-* The port registers of ``clk`` sit within 44.2 ps of the mean arrival at SS in run r09, against the
-  window of 44.45 ps. A rebuild of the block can move them, and sign-off checks them on every run.
+* The port registers of ``clk`` sit within 44.42 ps of the mean arrival at SS in run r11, against the
+  window of 44.45 ps (``u_env.apply_sum[82]``). A rebuild of the block can
+  move them, and sign-off checks them on every run.
 * The supply straps are fixed by ``flow/pdn.tcl``. Pin positions, chain lengths and the IR figures come
-  from run r09 and can move by a few microns or flops when the block is rebuilt.
+  from run r11 and can move by a few microns or flops when the block is rebuilt.

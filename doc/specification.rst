@@ -768,8 +768,8 @@ and routes it on M2 and M3 (36 to 46 ohm/um), so a long leaf net can pass the li
 although its estimate after the tree is well under it. We therefore check every register clock pin
 on the routed database at TT. A leaf net with a pin over 55 ps gets a copy of its driver, placed
 beside the driver, which takes the far sinks, and only the changed nets are routed again. The check
-fails the flow if any pin is still over 60 ps. In run r09 this concerned three leaf nets of 11,051
-register clock pins.
+fails the flow if any pin is still over 60 ps. In run r11 two leaf nets were split, and the worst of
+the 11,051 register clock pins went from 68.5 ps to 54.8 ps.
 
 State writes and local copies
 -----------------------------

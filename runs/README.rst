@@ -120,12 +120,22 @@ stage did not produce the figure.
      - 2,113 (double width); 0 (split)
      - -
 
+   * - r11
+     - commit 3b717bd from an empty ``build/``: the leaf split in the ECO stage ahead of the swaps
+     - GDS and a whole sign-off run (SIGNOFF PASS)
+     - +0.5 (sign-off)
+     - 0
+     - +1.6 (sign-off)
+     - 0
+     - 0
+     - 14,043 (11,772 cells, 2,271 macros); 80,367 cells (5,149 hold buffers)
+
 Records:
 
 - ``r01_first_netlist.rst``: the first netlist, and why the arithmetic units were rewritten.
 - ``r02_skid_select.rst``: the skid register's select in front of every filter.
 - ``r03_cts_trial.rst``: the first clock tree, and what it showed.
-- ``r04_placement.rst``: the placement that the README's figures come from.
+- ``r04_placement.rst``: placement at commit 1f6dc81.
 - ``r05_cts_gates.rst``: the clock tree after the clock-gate change.
 - ``r06_port_clock.rst``: late port registers, and the delay buffers taken out above them.
 - ``r07_route.rst``: the first detailed route, the repair on the routed database, and the first two
@@ -133,6 +143,7 @@ Records:
 - ``r08_closure.rst``: the first closure pass: grid, scan enable, macro clocks, the cause of the
   gap between the flow's and sign-off's timing, and the hold buffers by class.
 - ``r09_clean.rst``: ``make signoff`` of 5c3bc99 from an empty build folder, finished at 899278c.
-- ``r10_clock_slew.rst``: three attempts at the clock slew of the leaf nets; the split routes clean and is not in the flow yet.
+- ``r10_clock_slew.rst``: three attempts at the clock slew of the leaf nets; the split routes clean.
+- ``r11_signoff.rst``: ``make signoff`` of 3b717bd from an empty build folder, with the split in the ECO stage: SIGNOFF PASS.
 
 ``signoff.csv`` holds the main figures of the last whole run, as ``signoff run --record`` wrote them.

@@ -9,59 +9,63 @@ filtered luminance. Both caches share one L2 port. The core clock is 1.125 GHz (
 
 ![Routed tmu](doc/images/tmu_placed.png)
 
-The picture is the routed design of run r09 (`make image LAYOUT_ODB=.../6_final.odb`): flip-flops are
+The picture is the routed design of run r11 (`make image LAYOUT_ODB=.../6_final.odb`): flip-flops are
 coloured by unit (red `tmu_pix_in`, orange `tmu_addr1`, green `tmu_fetch1`, blue `tmu_bump`, purple
 `tmu_addr2`, cyan `tmu_fetch2`, magenta `tmu_env`, lime `tmu_rob`, brown `tmu_l2`, navy `tmu_csr`),
 other cells are grey and the ten macros dark.
 
 ## Status
 
-The design is **not signed off**. `make signoff` of run r09 ends in **SIGNOFF OPEN**: 26 sign-off
-checks pass and one fails, the clock slew at TT (66.8 ps against 60 at 14 of 11,051 register clock
-pins), which is the only row of `signoff/pending`. The own checks of that run passed.
+The block is **signed off** at commit 3b717bd. Run r11, a `make signoff` of a clean checkout of that
+commit with an empty `build/` at the pinned thread counts, ends in **SIGNOFF PASS**: 28 sign-off checks
+pass, and frozen, antenna, rebuilt, levels, faults and record have nothing to judge.
+`signoff/pending` is empty. The views check and every own check of that run pass. The figures below
+come from run r11 (run record r11). Timing and power rest on the typical-only SRAM views (derated by
+10% for timing), so those figures are estimates.
 
-Run r09 is a `make signoff` of commit 5c3bc99 from an empty `build/` at the pinned thread counts,
-stopped in detailed routing and finished with `make signoff` at commit 899278c, whose flow inputs are
-the same, so no stage before detailed routing was redone (run record r09). The RTL is that of commit
-288fe56, and the flow of the current commit is the same as r09's. Since r09 the views check
-(`scripts/views_check.sh`) has joined the own checks; it passes on r09's views. No single
-`make signoff` from an empty `build/` has been run at the current commit. Timing and power rest on
-the typical-only SRAM views (derated by 10% for timing), so those figures are estimates.
-
-| target (specification) | bound | measured (run r09 unless named) | from |
+| target (specification) | bound | measured (run r11) | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, 27 ps setup and 8 ps hold uncertainty, 5% OCV | setup +0.4 ps, hold +1.7 ps (FF), both modes met | sign-off `slack` |
-| port budgets and port registers | the specification's budgets; registers within 5% of the period of the mean clock arrival | port registers within 44.2 ps of the mean (window 44.45) | sign-off `sdc`, `clocks` |
-| clock slew | at most 60 ps at TT | 66.8 ps at 14 of 11,051 register clock pins (open); macro pins pass | sign-off `clocks` |
+| core clock at SS, 0.63 V, 100 C | 889 ps, 27 ps setup and 8 ps hold uncertainty, 5% OCV | setup +0.5 ps, hold +1.6 ps (FF), both modes met | sign-off `slack` |
+| port budgets and port registers | the specification's budgets; registers within 5% of the period of the mean clock arrival | port registers within 44.42 ps of the mean (window 44.45) | sign-off `sdc`, `clocks` |
+| clock slew | at most 60 ps at TT | 54.8 ps worst of 11,051 register clock pins; macro pins pass | sign-off `clocks` |
 | throughput on hits | 1000 pixels per 1000 cycles | 1000 | sign-off `bench` |
 | hit latency | second tags within 13, output within 24 cycles | 13 and 23 | `scripts/tag_latency.sh`, sign-off `goals` |
 | static IR drop | at most 3% per rail | 1.84% VDD, 1.83% VSS (12.8 mV) | sign-off `ir` |
-| slew and capacitance | Liberty limits | met; worst slew 291.2 ps at FF against 320 | sign-off `electrical` |
+| slew and capacitance | Liberty limits | met; worst slew 295.0 ps at FF against 320 | sign-off `electrical` |
 | power on the workload | (figure) | 70.1 mW, 40.7 mW of it macros (estimate) | sign-off `power` |
-| idle power | at most 15% of full load | 2.02 mW idle against 33.87 mW at full load, 5.96% (standard cells, TT) | `scripts/power_windows.sh` |
-| size | about 48,000 placed cells (estimate); locked ceiling 96,000 | 73,551 at synthesis, 80,365 placed, of them 5,149 hold buffers; `TEXELS_PER_CLOCK` = 4 is the only value within the latency bounds (Sizing in the specification) | sign-off `size`, `placement` |
+| idle power | at most 15% of full load | 2.03 mW idle against 33.88 mW at full load, 6.00% (standard cells, TT) | `scripts/power_windows.sh` |
+| size | about 48,000 placed cells (estimate); locked ceiling 96,000 | 73,551 at synthesis, 80,367 placed, of them 5,149 hold buffers; `TEXELS_PER_CLOCK` = 4 is the only value within the latency bounds (Sizing in the specification) | sign-off `size`, `placement` |
 | outline | 24,660 um2 at most | 24,658 um2 | sign-off `goals` |
 | DRC, LVS, routing | no class of error beyond a stock block's | 0 router violations, DRC and LVS pass | sign-off `drc`, `lvs`, `routing` |
 | bench, coverage, mutants | signoff bars | 16 of 16 items; lines 99.85%, branches 98.71%; mutants 29 of 30 and 19 of 20 | sign-off, also in CI |
 | scan | every chain shifts | 8 chains, no mismatch | `scripts/scan_shift.sh` |
 | reset | no control output unknown after reset | none, in Icarus from an all-X start | `scripts/reset_sim.sh` |
-| hand-off views | read back against the database | pass on r09's views (LEF, netlist, Liberty at SS and FF) | `scripts/views_check.sh` |
+| hand-off views | read back against the database | pass (LEF, netlist, Liberty at SS and FF) | `scripts/views_check.sh` |
+
+The clock slew is met by the ECO stage. OpenROAD models and layer-limits only non-leaf clock nets as
+clock wire, so long leaf nets routed on M2 and M3 passed 60 ps at TT in run r09. The stage now gives
+each leaf net with a pin over 55 ps a copy of its driver, which takes the far sinks, and routes the
+changed nets again (Clock tree in the specification, run records r10 and r11). In run r11 it split two
+nets and took the worst pin from 68.5 ps to 54.8 ps.
 
 Open items:
 
-- Clock slew at 14 register clock pins on three leaf nets in run r09. Their drivers switch in 11 ps;
-  the wire on M2 and M3 gives the rest, because OpenROAD models and layer-limits only non-leaf clock
-  nets as clock wire. A clock layer range at global route and a double-width reroute did not close it
-  (run record r10). The ECO stage now splits such nets by copies of their drivers and routes them
-  again with the tree's double-spacing rule lifted (Clock tree in the specification). In a scratch
-  run on r09's database this reached 0 router violations and 47.1 ps worst at TT. No `make signoff`
-  with the split is recorded yet.
-- A single `make signoff` from an empty `build/` that passes, and the release 1.0 run of
-  `make signoff` and `make views` from a clean checkout. `signoff run --release` has not been run.
-- Review rows R-2 (two mutant survivors that only a bench inside the block can see) and R-3 (the
-  second cache's allocate state placed away from its banks, without a timing cost) stay open.
+- The port-register window passes by 0.03 ps at SS (`u_env.apply_sum[82]`, 44.42 ps early against
+  44.45). A rebuild that moves the tree can fail `clocks` there.
+- Review rows R-2 (a mutant survivor in a root clock-gate enable, whose redundancy holds in the
+  hit-latency bench and in a bounded proof of 40 cycles, while `scripts/prove_l2_gate.sh` fails
+  because its k-induction ends undecided) and R-3 (the second cache's allocate state placed away
+  from its banks, without a timing cost) stay open.
 - The Sizing section of the specification gives the placed cells by kind for runs r07 and r09, and by
-  unit for run r07 only.
+  unit for run r07 only. Run r11 has the same 5,149 hold buffers as r09 and two placed cells more,
+  the clock driver copies.
+
+## Release 1.0
+
+Release 1.0 is commit 3b717bd, the commit of run r11. Its repeat from another clean checkout of
+that commit with `signoff run --release` (run r12) has not finished, so the release is not made yet.
+The commits after 3b717bd change documents, `runs/`, the hit-latency bench's checks and a formal
+check outside the flow, and no input of the flow or of sign-off's design and bench.
 
 ## Layout of the repository
 
