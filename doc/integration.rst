@@ -358,5 +358,8 @@ Known limits
 * The port registers of ``clk`` sit within 44.42 ps of the mean arrival at SS in run r11, against the
   window of 44.45 ps (``u_env.apply_sum[82]``). A rebuild of the block can
   move them, and sign-off checks them on every run.
+* Two builds of the same commit (runs r11 and r12) have the same placement figures but routes that
+  differ, by under a picosecond of slack. Clock latency, pin-to-register delays and the IR figures
+  can move by that much when the block is rebuilt.
 * The supply straps are fixed by ``flow/pdn.tcl``. Pin positions, chain lengths and the IR figures come
   from run r11 and can move by a few microns or flops when the block is rebuilt.

@@ -130,6 +130,16 @@ stage did not produce the figure.
      - 0
      - 14,043 (11,772 cells, 2,271 macros); 80,367 cells (5,149 hold buffers)
 
+   * - r12
+     - commit 3b717bd again from an empty ``build/`` (release 1.0), then ``signoff run --release``
+     - GDS and a whole sign-off run with the release bars (SIGNOFF PASS)
+     - +0.7 (sign-off)
+     - 0
+     - +2.2 (sign-off)
+     - 0
+     - 0
+     - 14,043 (11,772 cells, 2,271 macros); 80,367 cells
+
 Records:
 
 - ``r01_first_netlist.rst``: the first netlist, and why the arithmetic units were rewritten.
@@ -145,5 +155,6 @@ Records:
 - ``r09_clean.rst``: ``make signoff`` of 5c3bc99 from an empty build folder, finished at 899278c.
 - ``r10_clock_slew.rst``: three attempts at the clock slew of the leaf nets; the split routes clean.
 - ``r11_signoff.rst``: ``make signoff`` of 3b717bd from an empty build folder, with the split in the ECO stage: SIGNOFF PASS.
+- ``r12_release.rst``: the same commit again from an empty build folder, with the release bars: SIGNOFF PASS.
 
 ``signoff.csv`` holds the main figures of the last whole run, as ``signoff run --record`` wrote them.

@@ -50,8 +50,11 @@ nets and took the worst pin from 68.5 ps to 54.8 ps.
 
 Open items:
 
-- The port-register window passes by 0.03 ps at SS (`u_env.apply_sum[82]`, 44.42 ps early against
-  44.45). A rebuild that moves the tree can fail `clocks` there.
+- The port-register window passes by 0.03 ps at SS in run r11 (`u_env.apply_sum[82]`, 44.42 ps early
+  against 44.45) and by 0.35 ps in r12. A rebuild that moves the tree can fail `clocks` there.
+- Detailed routing does not repeat exactly between runs at the same thread counts. Runs r11 and r12
+  agree on every stage metric up to global route, and their routes then differ, by under a
+  picosecond of slack.
 - Review rows R-2 (a mutant survivor in a root clock-gate enable, whose redundancy holds in the
   hit-latency bench and in a bounded proof of 40 cycles, while `scripts/prove_l2_gate.sh` fails
   because its k-induction ends undecided) and R-3 (the second cache's allocate state placed away
@@ -62,10 +65,27 @@ Open items:
 
 ## Release 1.0
 
-Release 1.0 is commit 3b717bd, the commit of run r11. Its repeat from another clean checkout of
-that commit with `signoff run --release` (run r12) has not finished, so the release is not made yet.
-The commits after 3b717bd change documents, `runs/`, the hit-latency bench's checks and a formal
-check outside the flow, and no input of the flow or of sign-off's design and bench.
+Release 1.0 is commit 3b717bd. Both `make signoff` runs of that commit from an empty `build/` pass:
+
+| run | what was run | verdict |
+|---|---|---|
+| r11 | `make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` on a clean checkout | SIGNOFF PASS (28 passed); views check and own checks pass |
+| r12 | the same from a second clean checkout, then `signoff run signoff/tmu.toml --release` on its build | SIGNOFF PASS with the release bars (29 passed, the record compared); views check and own checks pass |
+
+The figures of r12 match those above within a picosecond of timing (setup +0.7 ps, hold +2.2 ps,
+clock slew 54.8 ps, port registers within 44.10 ps) and 0.01 mW of power (run record r12). r12's
+`make signoff` itself ended in an error, because the sign-off command refuses `--record` together
+with `--release`, so its release verdict comes from the separate command on the same build.
+
+`make views` builds the hand-off views into `build/views/`: the GDS, the LEF abstract, Liberty models
+at SS and FF, the routed netlist, the SPEF and the SDC. The integration notes give how to place,
+connect, time and power the block, and their Known limits section gives what the views leave out.
+The known limits of the release are the open items above, the typical-only SRAM views behind every
+timing and power figure, and a routed database that is not repeated exactly from run to run.
+
+The commits after 3b717bd change documents, `runs/` (with r11's record in `runs/signoff.csv`), the
+hit-latency bench's checks and a formal check outside the flow. No input of the flow and none of
+sign-off's design or bench files changed.
 
 ## Layout of the repository
 
