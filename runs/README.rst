@@ -131,7 +131,8 @@ stage did not produce the figure.
      - 14,043 (11,772 cells, 2,271 macros); 80,367 cells (5,149 hold buffers)
 
    * - r12
-     - commit 3b717bd again from an empty ``build/`` (release 1.0), then ``signoff run --release``
+     - commit 3b717bd again from an empty ``build/`` (release 1.0), then ``make signoff`` with
+       ``--release``
      - GDS and a whole sign-off run with the release bars (SIGNOFF PASS)
      - +0.7 (sign-off)
      - 0

@@ -14,14 +14,17 @@ and the own checks, but the sign-off command refused the two flags together:
    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
 so the target ended with an error after the views check (VIEWS PASS) and the own checks ("own checks:
-all passed") had run. ``signoff run signoff/tmu.toml -j 12 --release --out build/signoff/release`` was
-then run on the same build folder. It compares the figures with the record committed at 3b717bd
-(run r09's) and passes:
+all passed") had run. ``make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`` was then run in the same
+checkout. It redid no flow stage, since no stage's input hash had changed, and ran the sign-off with
+the release bars, the views and the own checks. The sign-off compares the figures with the record
+committed at 3b717bd (run r09's), and the target ended without error:
 
 .. code-block:: text
 
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS tmu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   VIEWS PASS
+   own checks: all passed
 
 The routed database is not the same as r11's. Every stage up to global route gave equal metrics in
 both runs, but the first pass of detailed routing ended at 15,523 violations against r11's 15,451, and
@@ -68,7 +71,3 @@ figures agree within a fraction of a picosecond:
 The views of r12 pass their read-back check (clock-to-output up to 717.3 ps at SS and 420.3 ps at FF,
 against 712.1 and 420.6 ps in r11). Scan shift, four-state reset, hit latency, cell figures and
 power passed.
-
-Not done: a rerun of ``make signoff`` with ``--release`` alone, which would have given the verdict
-from the target itself. Its flow stages would not have been redone, so the separate command above
-ran exactly the checks that it would have run.

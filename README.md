@@ -70,12 +70,10 @@ Release 1.0 is commit 3b717bd. Both `make signoff` runs of that commit from an e
 | run | what was run | verdict |
 |---|---|---|
 | r11 | `make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` on a clean checkout | SIGNOFF PASS (28 passed); views check and own checks pass |
-| r12 | the same from a second clean checkout, then `signoff run signoff/tmu.toml --release` on its build | SIGNOFF PASS with the release bars (29 passed, the record compared); views check and own checks pass |
+| r12 | the same from a second clean checkout, then `make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release` in that checkout, which redid no flow stage | SIGNOFF PASS with the release bars (29 passed, the record compared); views check and own checks pass |
 
 The figures of r12 match those above within a picosecond of timing (setup +0.7 ps, hold +2.2 ps,
-clock slew 54.8 ps, port registers within 44.10 ps) and 0.01 mW of power (run record r12). r12's
-`make signoff` itself ended in an error, because the sign-off command refuses `--record` together
-with `--release`, so its release verdict comes from the separate command on the same build.
+clock slew 54.8 ps, port registers within 44.10 ps) and 0.01 mW of power (run record r12).
 
 `make views` builds the hand-off views into `build/views/`: the GDS, the LEF abstract, Liberty models
 at SS and FF, the routed netlist, the SPEF and the SDC. The integration notes give how to place,
