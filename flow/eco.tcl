@@ -93,6 +93,8 @@ proc vt_variant {master_name side} {
 
 proc vt_repair {side} {
   set other [expr {$side eq "max" ? "min" : "max"}]
+  # A hold swap keeps the setup margin; a setup swap keeps hold met.
+  set floor [expr {$side eq "min" ? $::eco_setup_margin * 1e-12 : 0}]
   set swapped 0
   foreach round {1 2 3 4} {
     # Paths go stale with the first swap, so their cells are listed first.
@@ -127,7 +129,7 @@ proc vt_repair {side} {
         set after [sta::worst_slack_cmd $side]
         set after_other [sta::worst_slack_cmd $other]
         set after_tns [sta::total_negative_slack_cmd $side]
-        if {($after_other < 0 && $after_other < $before_other) || $after < $before
+        if {($after_other < $floor && $after_other < $before_other) || $after < $before
             || ($after == $before && $after_tns <= $before_tns)} {
           $inst swapMaster $old
         } else {
@@ -144,14 +146,15 @@ proc vt_repair {side} {
 # endpoint gains and hold stays met. The margin covers the reference
 # register that sign-off picks for the mean clock arrival, which can differ
 # by a few ps from this session's.
-proc vt_margin {margin} {
+proc vt_margin {margin {scope ports}} {
   set swapped 0
   set inputs [get_ports {pix_* l2_* csr_*} -filter "direction == input"]
   set outputs [get_ports {pix_* l2_* csr_*} -filter "direction == output"]
+  set searches [expr {$scope eq "ports" ? [list [list -from $inputs] [list -to $outputs]] : [list [list]]}]
   foreach round {1 2 3 4} {
     # A search frees the paths of the one before, so each list is read at once.
     set path_cells {}
-    foreach search [list [list -from $inputs] [list -to $outputs]] {
+    foreach search $searches {
       set paths [find_timing_paths {*}$search -path_delay max -slack_max $margin \
         -group_path_count 200 -endpoint_path_count 1]
       foreach path $paths {
@@ -167,7 +170,7 @@ proc vt_margin {margin} {
         lappend path_cells [list $endpoint [lreverse $cells]]
       }
     }
-    utl::info FLW 947 "round $round: [llength $path_cells] port paths within [format %g $margin] ps"
+    utl::info FLW 947 "round $round: [llength $path_cells] $scope paths within [format %g $margin] ps"
     if {[llength $path_cells] == 0} break
     set changed 0
     foreach entry $path_cells {
@@ -202,6 +205,12 @@ proc vt_margin {margin} {
   return $swapped
 }
 
+# Setup margin
+# Routed setup at SS ended at +0.53 ps in run r11 and +0.72 ps in r12,
+# since the swaps stopped at the first non-negative slack. Every path is now
+# worked to 5 ps, each swap kept only where its endpoint gains, no other
+# setup path loses and hold stays met, and the hold pass keeps it.
+set ::eco_setup_margin 5
 set swapped_setup 0
 set swapped_hold 0
 set taken_back 0
@@ -209,6 +218,7 @@ lassign [report_slack "$pass pass, routed"] setup hold
 if {$pass eq "setup"} {
   set swapped_setup [vt_repair max]
   incr swapped_setup [vt_margin 30]
+  incr swapped_setup [vt_margin $::eco_setup_margin all]
 } elseif {$pass eq "hold"} {
   set swapped_hold [vt_repair min]
 } else {

@@ -105,6 +105,55 @@ if {$pass eq "select" || $pass eq "check"} {
   exit
 }
 
+# Port register check
+# Run once at SS and once at FF (CORNERS=slow, CORNERS=fast) on the split
+# database with the check pass's parasitics. Each register on a port path,
+# scan chain ends included, must lie at least 5 ps inside sign-off's window
+# around its clock's mean arrival: 5% of the period, or 30 ps if more.
+if {$pass eq "ports"} {
+  load_design 5_3_split.odb 5_1_grt.sdc
+  read_spef $::env(RESULTS_DIR)/5_4_eco_split_check.spef
+  set ::clock_tree_built 1
+  source $::env(TMU_SDC)
+  set_propagated_clock [all_clocks]
+  source $::env(TMU_FLOW)/port_clock.tcl
+  set corner $::env(ECO_PORTS_CORNER)
+  set registers [port_clock_all_registers]
+  set file [open $::env(RESULTS_DIR)/5_4_eco_ports_$corner.txt w]
+  set failed {}
+  foreach clock {clk clk_csr} {
+    set period [get_property [get_clocks $clock] period]
+    set window [expr {max(0.05 * $period, 30.0)}]
+    set limit [expr {$window - 5.0}]
+    set offsets [port_clock_offsets $clock $corner]
+    set rows {}
+    dict for {name offset} $offsets {
+      if {[dict exists $registers $name]} { lappend rows [list $offset $name] }
+    }
+    if {[llength $rows] == 0} {
+      utl::error FLW 975 "no port registers found on $clock"
+    }
+    set rows [lsort -real -index 0 $rows]
+    foreach row $rows {
+      puts $file [format "%s %+.2f %s" $clock {*}$row]
+    }
+    set early [lindex $rows 0]
+    set late [lindex $rows end]
+    set worst [expr {max(-[lindex $early 0], [lindex $late 0])}]
+    utl::info FLW 976 [format "%s at %s: %d port registers from %+.1f ps (%s) to %+.1f ps (%s), window %.2f ps, %.2f ps to spare" \
+      $clock $corner [llength $rows] [lindex $early 0] [lindex $early 1] [lindex $late 0] [lindex $late 1] \
+      $window [expr {$window - $worst}]]
+    if {$worst > $limit} {
+      lappend failed [format "%s %.2f ps from the mean, limit %.2f ps" $clock $worst $limit]
+    }
+  }
+  close $file
+  if {[llength $failed] > 0} {
+    utl::error FLW 977 "port registers within 5 ps of the window's edge at $corner: [join $failed {; }]"
+  }
+  exit
+}
+
 # Split pass
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set block [ord::get_db_block]
@@ -296,13 +345,17 @@ foreach split $splits clone $clones {
   [$clone findITerm [[$driver getMTerm] getName]] connect $split_net
   lappend changed $net $split_net
 }
-foreach net [lsort -unique $changed] {
+# By name, not by handle: handles sort by memory address.
+set changed_names {}
+foreach net $changed { dict set changed_names [$net getName] $net }
+foreach name [lsort [dict keys $changed_names]] {
+  set net [dict get $changed_names $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
-utl::info FLW 969 "[llength $splits] leaf clock nets split, [llength [lsort -unique $changed]] nets routed again"
+utl::info FLW 969 "[llength $splits] leaf clock nets split, [dict size $changed_names] nets routed again"
 
 # Double spacing of the kept clock wires
 # The tree's nets carry the CTS_NDR_* rules of double spacing. Read back

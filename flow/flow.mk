@@ -29,7 +29,7 @@ FLOW_PLACE_INPUTS := $(FLOW_ROOT)/flow/pins.tcl $(FLOW_ROOT)/flow/scan_stitch.tc
 FLOW_CTS_INPUTS := $(FLOW_ROOT)/flow/pre_cts.tcl $(FLOW_ROOT)/flow/scan_enable.tcl $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/flow/port_clock.tcl
 FLOW_GROUTE_INPUTS :=
 FLOW_ROUTE_INPUTS :=
-FLOW_ECO_INPUTS := $(FLOW_ROOT)/flow/eco_split.tcl $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_apply.tcl
+FLOW_ECO_INPUTS := $(FLOW_ROOT)/flow/port_clock.tcl $(FLOW_ROOT)/flow/eco_split.tcl $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_apply.tcl
 FLOW_FINAL_INPUTS :=
 
 .PHONY: synth floorplan place gplace cts groute route eco final outline floorplan-check flow-clean flow-hash-force
@@ -96,11 +96,16 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/groute.done $(FLOW_STAMPS)/route.hash
 # list at TT, split and route, check at TT), then threshold-voltage swaps
 # repair setup and hold on the split database.
 ECO_SPLIT = CORNERS= CORNER=TC run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_split.tcl
+# Then every port register is checked at SS and at FF against the window
+# around the mean clock arrival, with 5 ps to spare (flow/eco_split.tcl).
+ECO_PORTS = run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_split.tcl ECO_SPLIT_PASS=ports
 eco: $(FLOW_STAMPS)/eco.done
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.hash
 	$(ORFS) $(ECO_SPLIT) RUN_LOG_NAME_STEM=5_4_eco_split_select ECO_SPLIT_PASS=select
 	$(ORFS_THREADS)$(FLOW_ROUTE_THREADS) $(ECO_SPLIT) RUN_LOG_NAME_STEM=5_4_eco_split ECO_SPLIT_PASS=split
 	$(ORFS) $(ECO_SPLIT) RUN_LOG_NAME_STEM=5_4_eco_split_check ECO_SPLIT_PASS=check
+	$(ORFS) $(ECO_PORTS) CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_ports_slow ECO_PORTS_CORNER=slow
+	$(ORFS) $(ECO_PORTS) CORNERS=fast RUN_LOG_NAME_STEM=5_4_eco_ports_fast ECO_PORTS_CORNER=fast
 	$(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_setup \
 	  ECO_PASS=setup ECO_OUTPUT=5_4_eco_setup_swaps.tcl
 	$(ORFS) CORNERS=fast run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \

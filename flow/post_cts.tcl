@@ -102,6 +102,11 @@ estimate_parasitics -placement
 source $::env(TMU_FLOW)/port_clock.tcl
 port_clock_pull_in slow
 
+# Each scan chain's ends go to flops near the mean clock arrival
+set moved [port_clock_scan_ends]
+utl::info FLW 958 "$moved scan chain ends moved to flops near the mean clock arrival"
+estimate_parasitics -placement
+
 # The SDC counts port budgets from the registers' mean arrival once the tree
 # exists, so it is read again here and timing is repaired against it.
 source $::env(TMU_SDC)

@@ -55,8 +55,14 @@ foreach inst [$block getInsts] {
   incr gates
 }
 
+# By name: a list of database handles sorts by memory address, and the
+# order of deletion sets the ids that later cells reuse, so the stages after
+# would differ from run to run.
 set removed 0
-foreach net [lsort -unique $ties] {
+set tie_names {}
+foreach net $ties { dict set tie_names [$net getName] $net }
+foreach name [lsort [dict keys $tie_names]] {
+  set net [dict get $tie_names $name]
   if {[llength [$net getBTerms]] > 0} {
     continue
   }
