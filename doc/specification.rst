@@ -771,6 +771,14 @@ beside the driver, which takes the far sinks, and only the changed nets are rout
 fails the flow if any pin is still over 60 ps. In run r11 two leaf nets were split, and the worst of
 the 11,051 register clock pins went from 68.5 ps to 54.8 ps.
 
+Sign-off holds every register on a port path within 5% of the period (44.45 ps) of the mean clock
+arrival, and the first and last flop of each scan chain count, since ``scan_in`` and ``scan_out`` are
+timed ports. The tree spreads the register clock pins over about 130 ps, and scan stitching picks the
+chain ends by place before the tree exists, so an end can fall outside the window (run records r13
+and r14). Once the tree is built, each end of chains 0 to 6 therefore moves to the nearest flop within
+6 ps (SS) and 4 ps (FF) of the mean, and the chain keeps its flops. On the routed database the flow
+checks every port register at SS and at FF and fails if one is within 5 ps of the window's edge.
+
 State writes and local copies
 -----------------------------
 

@@ -140,6 +140,26 @@ stage did not produce the figure.
      - 0
      - 0
      - 14,043 (11,772 cells, 2,271 macros); 80,367 cells
+   * - r13
+     - commit ae5ba97 (flow inputs of 3b717bd, release 1.0) from an empty ``build/``, a third rebuild
+       reported with its log excerpt; not repeated on this machine
+     - GDS and a whole sign-off run: SIGNOFF FAIL, ``clocks`` (port register 44.82 ps early, window 44.45)
+     - +1.2 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - 0
+     - 0
+     - 80,368 cells
+   * - r14
+     - stage databases of r11 and r12 compared; floorplan to global route twice at commit 919eca6;
+       track assignment repeated on single global-route databases
+     - floorplan to global route (experiments only)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records:
 
@@ -157,5 +177,8 @@ Records:
 - ``r10_clock_slew.rst``: three attempts at the clock slew of the leaf nets; the split routes clean.
 - ``r11_signoff.rst``: ``make signoff`` of 3b717bd from an empty build folder, with the split in the ECO stage: SIGNOFF PASS.
 - ``r12_release.rst``: the same commit again from an empty build folder, with the release bars: SIGNOFF PASS.
+- ``r13_rebuild.rst``: a third rebuild of release 1.0 fails the port-register window at u_env.apply_sum[82].
+- ``r14_repeat.rst``: where two runs of one commit part, the cause (deletion order by memory address),
+  the early port register's cause (scan chain ends), and the flow changes of 919eca6.
 
 ``signoff.csv`` holds the main figures of the last whole run, as ``signoff run --record`` wrote them.

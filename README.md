@@ -16,12 +16,17 @@ other cells are grey and the ten macros dark.
 
 ## Status
 
-The block is **signed off** at commit 3b717bd. Run r11, a `make signoff` of a clean checkout of that
-commit with an empty `build/` at the pinned thread counts, ends in **SIGNOFF PASS**: 28 sign-off checks
-pass, and frozen, antenna, rebuilt, levels, faults and record have nothing to judge.
-`signoff/pending` is empty. The views check and every own check of that run pass. The figures below
-come from run r11 (run record r11). Timing and power rest on the typical-only SRAM views (derated by
-10% for timing), so those figures are estimates.
+Release 1.0 (commit 3b717bd) is **signed off** by run r11: a `make signoff` of a clean checkout of
+that commit with an empty `build/` at the pinned thread counts ends in **SIGNOFF PASS** (28 checks pass;
+frozen, antenna, rebuilt, levels, faults and record have nothing to judge), and run r12 repeated it.
+**A third rebuild of the same inputs, run r13, fails `clocks`**: the first flop of scan chain 5,
+`u_env.apply_sum[82]`, came 44.82 ps before the mean clock arrival against a window of 44.45 ps. A
+rebuild of release 1.0 can therefore fail sign-off, and release 1.0.1, which repairs it, is not made
+yet. Main at 919eca6 holds the repair in the flow (run record r14): stage databases that repeat from
+run to run, scan chain ends moved to flops near the mean clock arrival, a flow check that stops at a
+port register within 5 ps of the window's edge, and a 5 ps setup margin in the ECO. No whole run of
+919eca6 has been made. The figures below come from run r11 (run record r11). Timing and power rest on
+the typical-only SRAM views (derated by 10% for timing), so those figures are estimates.
 
 | target (specification) | bound | measured (run r11) | from |
 |---|---|---|---|
@@ -50,11 +55,17 @@ nets and took the worst pin from 68.5 ps to 54.8 ps.
 
 Open items:
 
-- The port-register window passes by 0.03 ps at SS in run r11 (`u_env.apply_sum[82]`, 44.42 ps early
-  against 44.45) and by 0.35 ps in r12. A rebuild that moves the tree can fail `clocks` there.
-- Detailed routing does not repeat exactly between runs at the same thread counts. Runs r11 and r12
-  agree on every stage metric up to global route, and their routes then differ, by under a
-  picosecond of slack.
+- Release 1.0.1 is not made. A whole `make signoff` of 919eca6 from an empty `build/`, and a second
+  one to show that the routed database repeats, are still to run. Until then the port-register and
+  setup margins of the new flow are shown only on r11's database (run record r14).
+- The port-register window passed by 0.03 ps at SS in r11 and 0.35 ps in r12, and failed by 0.37 ps
+  in r13, all at `u_env.apply_sum[82]`, a scan chain end (run records r13, r14).
+- Two runs of 3b717bd parted at the floorplan, in the ids that the deletion order of tie cells left,
+  and their detailed routes differed. With the deletion order fixed (919eca6), two runs gave equal
+  databases up to the clock tree and the same track assignment; whole routed databases are not yet
+  compared.
+- The tree step's delay-buffer rule (`port_clock_pull_in`) still looks at one register per output
+  port, the worst path's; the routed check looks at all of them.
 - Review rows R-2 (a mutant survivor in a root clock-gate enable, whose redundancy holds in the
   hit-latency bench and in a bounded proof of 40 cycles, while `scripts/prove_l2_gate.sh` fails
   because its k-induction ends undecided) and R-3 (the second cache's allocate state placed away
@@ -65,7 +76,7 @@ Open items:
 
 ## Release 1.0
 
-Release 1.0 is commit 3b717bd. Both `make signoff` runs of that commit from an empty `build/` pass:
+Release 1.0 is commit 3b717bd. Runs r11 and r12 of that commit from an empty `build/` pass; a third, r13, fails `clocks` (Status above):
 
 | run | what was run | verdict |
 |---|---|---|
@@ -81,9 +92,10 @@ connect, time and power the block, and their Known limits section gives what the
 The known limits of the release are the open items above, the typical-only SRAM views behind every
 timing and power figure, and a routed database that is not repeated exactly from run to run.
 
-The commits after 3b717bd change documents, `runs/` (with r11's record in `runs/signoff.csv`), the
-hit-latency bench's checks and a formal check outside the flow. No input of the flow and none of
-sign-off's design or bench files changed.
+The commits from 3b717bd to ae5ba97 change documents, `runs/` (with r11's record in
+`runs/signoff.csv`), the hit-latency bench's checks and a formal check outside the flow. Commit
+919eca6 changes the flow (scan stitching's deletion order, the tree step, the ECO stage); no RTL,
+outline, pin, limit or bench file changed.
 
 ## Layout of the repository
 
