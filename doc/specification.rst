@@ -723,7 +723,7 @@ Clocks
    * - ``clk_csr``
      - 4.0 ns
      - 5.0 ns
-     - register-port side of the crossing (54 flops), chain 7
+     - register-port side of the crossing (86 flops in run r15), chain 7
 
 The two clocks are asynchronous. Every signal that crosses between them goes through a two-flop
 synchronizer (``tmu_sync``, ``tmu_reset_sync``) or is held stable under a synchronized level:
@@ -776,8 +776,11 @@ arrival, and the first and last flop of each scan chain count, since ``scan_in``
 timed ports. The tree spreads the register clock pins over about 130 ps, and scan stitching picks the
 chain ends by place before the tree exists, so an end can fall outside the window (run records r13
 and r14). Once the tree is built, each end of chains 0 to 6 therefore moves to the nearest flop within
-6 ps (SS) and 4 ps (FF) of the mean, and the chain keeps its flops. On the routed database the flow
-checks every port register at SS and at FF and fails if one is within 5 ps of the window's edge.
+6 ps (SS) and 4 ps (FF) of the mean. The chosen flop leaves the chain it was in, whose neighbours are
+joined, so chains can differ by a flop or two in length (1,565 to 1,568 flops in run r15); the test
+program takes the lengths from the delivered netlist. On the routed database the flow checks every
+port register at SS and at FF and fails if one is within 5 ps of the window's edge. In run r15 the
+590 port registers of ``clk`` lay from -24.3 to +27.8 ps at SS, 16.67 ps inside the window.
 
 State writes and local copies
 -----------------------------
@@ -887,7 +890,8 @@ Scan
 
 Every flop is a scan flop. Synthesis maps to ``DFFHQNx1`` and a script swaps each for ``SDFHx1`` (0.0729
 um2 larger) before placement. Eight chains are stitched in placement order: chains 0 to 6 on ``clk``,
-1,566 or 1,567 flops each, and chain 7 on ``clk_csr`` with 54. Chain ends are the ``scan_in[7:0]`` and
+1,566 or 1,567 flops each at stitching (a flop or two more or fewer once the chain ends have moved,
+Clock tree), and chain 7 on ``clk_csr`` with 86 (run r15). Chain ends are the ``scan_in[7:0]`` and
 ``scan_out[7:0]`` pins on the south edge. In the RTL ``scan_in`` is unread and ``scan_out`` is tied
 low, and the scan script connects them. In ``shift`` both clocks run at 5.0 ns with ``scan_en`` high,
 which also forces every clock gate open.

@@ -160,6 +160,27 @@ stage did not produce the figure.
      - \-
      - \-
      - \-
+   * - r15
+     - commit d38c172 (flow of 919eca6: scan chain ends moved after the tree, routed port-register
+       check, 5 ps setup margin) from an empty ``build/`` with ``--record``; then ``--release`` at
+       61397be (release 1.0.1)
+     - GDS and two whole sign-off runs (SIGNOFF PASS; with the release bars, SIGNOFF PASS)
+     - +5.2 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - 0
+     - 0
+     - 14,044 (11,774 cells, 2,271 macros); 80,381 cells (5,174 hold buffers)
+   * - r16
+     - commit d38c172 again from a second empty ``build/``
+     - GDS and a whole sign-off run (SIGNOFF PASS); every stage database from synthesis on equal to
+       r15's except the global-route one
+     - +5.2 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - 0
+     - 0
+     - as r15
 
 Records:
 
@@ -180,5 +201,9 @@ Records:
 - ``r13_rebuild.rst``: a third rebuild of release 1.0 fails the port-register window at u_env.apply_sum[82].
 - ``r14_repeat.rst``: where two runs of one commit part, the cause (deletion order by memory address),
   the early port register's cause (scan chain ends), and the flow changes of 919eca6.
+- ``r15_release.rst``: ``make signoff`` of d38c172 from an empty build folder, then the release bars at
+  61397be: release 1.0.1, SIGNOFF PASS.
+- ``r16_repeat.rst``: the same commit again from an empty build folder: SIGNOFF PASS, and the same
+  routed database as r15.
 
-``signoff.csv`` holds the main figures of the last whole run, as ``signoff run --record`` wrote them.
+``signoff.csv`` holds the main figures of run r15, as ``signoff run --record`` wrote them.
