@@ -91,9 +91,10 @@ and testbench are those of release 1.0. The commits after 61397be change documen
 | r15 | the record committed (61397be), then `make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release` in that checkout, which redid no flow stage | SIGNOFF PASS with the release bars (29 passed, the record compared); views check and own checks pass |
 | r16 | `make signoff SIGNOFF_JOBS=12` on a second clean checkout of d38c172 | SIGNOFF PASS (29 passed, the record in that checkout, r11's, compared); views check and own checks pass; every sign-off figure equal to r15's |
 
-Every stage database of r16 from synthesis to the routed and filled design (`5_2_route.odb`,
-`5_3_fillcell.odb`) is byte for byte that of r15, with one exception: the global-route database
-differs in its bytes, while its routing guides are equal. The synthesis netlists differ only in the checkout's path in their `src` attributes, and SPEF and GDS files only in their time stamps (run record r16).
+Every stage database of r16 from synthesis to the final design (`6_final.odb`) is byte for byte that
+of r15, with one exception: the global-route database differs in its bytes, while its routing guides
+and the routed database after it are equal. The synthesis netlists differ only in the checkout's path
+in their `src` attributes, and the SPEF and GDS files only in their time stamps (run record r16).
 
 `make views` builds the hand-off views into `build/views/`: the GDS, the LEF abstract, Liberty models
 at SS and FF, the routed netlist, the SPEF and the SDC. The views of r15 pass their read-back check,
