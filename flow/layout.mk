@@ -26,9 +26,15 @@ export HOLD_SLACK_MARGIN = 10
 # The tree builder grouped the flops of a gated branch by its buffer's load
 # limit alone, so leaf nets spread up to 60 um and their clock pins reached
 # 100 ps at TT against 60 (r08). Leaf clusters are held to 20 um.
-export CTS_CLUSTER_DIAMETER = 20
+# Tree buffers: BUFx12f and BUFx16f in low Vt, the larger as root. With the
+# flow's default (BUFx24 at every level, 1,726 of them) the clock network took
+# 10.6 mW of the workload's 70.1 mW (run r15); a leaf cluster of 20 um and at
+# most 20 flops does not need that drive (specification, Clock tree plan).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 20 \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TMU_FLOW)/pre_grt.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -100,6 +100,12 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(TMU_FLOW)/port_clock.tcl
+
+# Branches that arrive far before or after the registers' mean are brought
+# toward it (flow/clock_balance.tcl).
+source $::env(TMU_FLOW)/clock_balance.tcl
+clock_balance
+estimate_parasitics -placement
 port_clock_pull_in slow
 
 # Each scan chain's ends go to flops near the mean clock arrival
@@ -112,6 +118,13 @@ estimate_parasitics -placement
 source $::env(TMU_SDC)
 
 estimate_parasitics -placement
+# Hold repair may use the kit's hold buffer HB4xp67 (regular Vt): it gives
+# about 35 ps at FF for 0.102 um2, where BUFx2 gives about 15 ps for 0.073 um2,
+# so a hold fix of the same size takes fewer cells and less area. The flow
+# bars the kit's other xp cells (weak drive) and keeps them barred.
+if {![info exists ::env(TMU_HOLD_CELL)] || $::env(TMU_HOLD_CELL) ne "BUFx2"} {
+  unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
+}
 repair_timing_helper
 
 set_placement_padding -global \

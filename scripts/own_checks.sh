@@ -31,6 +31,8 @@ check tag_latency bash scripts/tag_latency.sh
 check cell_figures env CELL_ODB="$design" CELL_FLOORPLAN_ODB="$floorplan" \
   openroad -no_init -exit -threads 1 scripts/cell_figures.tcl
 check power bash scripts/power_windows.sh "$design"
+check clock_latency bash scripts/clock_latency.sh "$design"
+check hold_buffers bash scripts/hold_buffers.sh "$design"
 check views bash scripts/views_check.sh "$root/build/views" "$design"
 
 if [ ${#failed[@]} -ne 0 ]; then
