@@ -4,7 +4,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF_CONFIG := signoff/tmu.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test ci model sim unit signoff own-checks views clean image
+.PHONY: all test ci model sim unit signoff own-checks hold-report views clean image
 
 all: place
 
@@ -62,6 +62,12 @@ views: $(if $(filter $(FLOW_RESULTS)/6_final.odb,$(VIEWS_ODB)),$(FLOW_STAMPS)/fi
 # Own checks alone, on the final database unless OWN_ODB is given
 own-checks:
 	bash scripts/own_checks.sh
+
+# Hold buffers of the final database by endpoint class and clock branch
+# (about 0.75 s a buffer), unless HOLD_ODB names another database
+HOLD_ODB ?= $(FLOW_RESULTS)/6_final.odb
+hold-report:
+	HOLD_CLASSES=1 bash scripts/hold_buffers.sh $(HOLD_ODB)
 
 clean: flow-clean
 	rm -rf build/signoff build/bench build/protocol

@@ -761,6 +761,63 @@ keeps them short without tying the clocks together.
 Clock tree
 ----------
 
+Clock tree plan
+^^^^^^^^^^^^^^^
+
+The ``clk`` pin sits on the south edge at x 62.5 um. The farthest register clock pins are in the
+north-east corner, about 130 um east and 127 um north of it, so the tree must cover about 255 um of
+Manhattan distance. At SS, with the kit's tables at 20 ps input slew:
+
+* A trunk stage of ``BUFx16f`` driving about 80 um of ``M5`` (19 ohm/um) and the next buffer takes
+  about 45 ps (31 ps of cell delay at 25 fF and about 12 ps of wire), so the trunk needs three stages,
+  about 130 ps.
+* A root gate (``ICGx2``, low Vt) driving a few buffers takes about 45 ps, and so does a leaf gate.
+* Below a root gate, a unit of up to 60 um needs two buffer stages, about 70 ps.
+* A leaf buffer driving a cluster of at most 20 flops within 20 um takes about 35 ps.
+
+The sum is about 330 ps at SS. FF delays are about 0.62 of SS for these cells, which gives about 210 ps.
+These are the targets for the largest ``clk`` latency, without the SDC's on-chip-variation derates,
+on the routed parasitics. All other sinks are balanced to that latency:
+
+* No skew is intended between registers. The register clock pins have a spread target of 100 ps at SS
+  and 70 ps at FF. Port registers are pulled toward the mean, not away from it.
+* The macro clock pins are balanced with the registers, and each must lie within 44 ps (SS) and
+  30 ps (FF) of the registers' mean. That is 5% of the period, the port window's size.
+
+``scripts/clock_latency.sh`` measures these figures on the routed database at SS and at FF, by unit,
+by root gate and at every macro clock pin, and runs in ``make own-checks``. A missed target is
+reported. A figure worse than release 1.0.1's fails the script. For release 1.0.1 these bars are
+462.2 ps and 297.7 ps for latency, 132.1 ps and 94.5 ps for spread, and 73.6 ps and 45.4 ps for the
+macro offset (run r15).
+
+In release 1.0.1 (run r15), latency ran from 328 to 462 ps at SS and from 198 to 298 ps at FF, with
+9 to 15 cells from the pin to a clock pin. The tree builder builds an H-tree for each of the
+334 gated clock nets on its own. Each H-tree halves its region until at most 15 sinks are left, and
+nets with 200 sinks or fewer are not clustered. So a gate with 143 flops in a region of 15 x 8 um
+gets four levels of buffers, and every gate level adds another tree. The builder then pads the root
+net's branches with delay buffers, from its own estimate of the subtrees below them. Measured by root
+gate, the spread came from two ends:
+
+* The environment unit's branch arrived early, from 328 to 388 ps, because it gets no padding.
+* Three leaf gates on the root net sat behind nine ``BUFx24`` delay buffers and arrived late, at
+  about 459 ps. So did the second cache's banks, at 457 to 462 ps.
+
+Release 1.1 keeps the tree builder and changes three things:
+
+* The tree is built from ``BUFx12f`` and ``BUFx16f`` rather than ``BUFx24`` at every level.
+* A balance step follows the tree (``flow/clock_balance.tcl``). On placement estimates at SS, it takes
+  out a delay buffer wherever every register below it arrives more than 25 ps after the mean. It then
+  puts ``BUFx4f`` buffers in front of the highest tree node, or single clock pin, whose registers all
+  arrive more than 35 ps before the mean. Macro clock pins count like registers.
+* Hold repair may use the kit's ``HB4xp67`` hold buffer (see `Sizing`_).
+
+Building the tree to the plan needs trunk buffers placed by query and sinks grouped by branch and
+place, with the 334 nets built as one tree. That is not done in this release, so the latency
+targets stay open.
+
+Tree construction
+^^^^^^^^^^^^^^^^^
+
 The tree is built after placement with leaf clusters of at most 20 um. The macro clock pins get buffers
 of their own and are balanced with the registers, rather than hanging on the nearest register leaf
 net. Register clock pins must stay under 60 ps at TT. OpenROAD models a leaf net with the signal wire

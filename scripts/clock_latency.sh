@@ -12,10 +12,10 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 # Targets of the specification's Clock tree plan, and bars at release 1.0.1's
 # figures (run r15): a target missed is reported, a bar missed fails.
-export LATENCY_MAX_SLOW_PS=${LATENCY_MAX_SLOW_PS:-460}
+export LATENCY_MAX_SLOW_PS=${LATENCY_MAX_SLOW_PS:-330}
 export LATENCY_SPREAD_SLOW_PS=${LATENCY_SPREAD_SLOW_PS:-100}
 export LATENCY_MACRO_SLOW_PS=${LATENCY_MACRO_SLOW_PS:-44}
-export LATENCY_MAX_FAST_PS=${LATENCY_MAX_FAST_PS:-300}
+export LATENCY_MAX_FAST_PS=${LATENCY_MAX_FAST_PS:-210}
 export LATENCY_SPREAD_FAST_PS=${LATENCY_SPREAD_FAST_PS:-70}
 export LATENCY_MACRO_FAST_PS=${LATENCY_MACRO_FAST_PS:-30}
 export LATENCY_BAR_MAX_SLOW_PS=${LATENCY_BAR_MAX_SLOW_PS:-462.2}

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Hold buffers of a routed tmu database by class, held to this release's limit.
 # Usage: scripts/hold_buffers.sh [DESIGN.odb]   (default: the final database,
-# with the flow's final SPEF beside it)
+# with the flow's final SPEF beside it); HOLD_CLASSES=1 adds the classes
+# (make hold-report)
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 design=${1:-$root/build/flow/results/asap7/tmu/base/6_final.odb}

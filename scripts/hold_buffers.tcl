@@ -107,82 +107,85 @@ foreach inst [$block getInsts] {
     lappend buffers $inst
   }
 }
-set classes [dict create]
-set starts [dict create]
-set bridges [dict create]
-set gate_cache [dict create]
-foreach inst $buffers {
-  set name [$inst getName]
-  set pin [get_pins -quiet $name/A]
-  if {$pin eq ""} {
-    hold_fail "$name has no input pin in the timing graph"
-  }
-  set paths [find_timing_paths -through $pin -path_delay min -group_path_count 1]
-  if {[llength $paths] == 0} {
-    hold_fail "no hold path through $name"
-  }
-  set path [lindex $paths 0]
-  set end [get_property $path endpoint]
-  set start [get_property $path startpoint]
-  if {[get_property $end is_port]} {
-    set class "output port"
-  } else {
-    set cell [get_cells -of_objects $end]
-    set end_pin [get_property $end lib_pin_name]
-    if {[string match fake* [get_property $cell ref_name]]} {
-      set class "macro input"
-    } elseif {$end_pin eq "SI"} {
-      set class "scan-in pin"
-    } else {
-      set class "data pin ($end_pin)"
-    }
-  }
-  dict incr classes $class
-  if {[get_property $start is_port]} {
-    set from "input port"
-  } else {
-    set start_cell [get_cells -of_objects $start]
-    set from [expr {[string match fake* [get_property $start_cell ref_name]] ? "macro" : "register"}]
-  }
-  dict incr starts $from
-  if {$from eq "register" && ![get_property $end is_port]} {
-    set launch [get_full_name [get_cells -of_objects $start]]
-    set capture [get_full_name [get_cells -of_objects $end]]
-    foreach reg [list $launch $capture] {
-      if {![dict exists $gate_cache $reg]} {
-        dict set gate_cache $reg [root_gate [string map {\[ \\\[ \] \\\]} $reg]]
-      }
-    }
-    set a [dict get $gate_cache $launch]
-    set b [dict get $gate_cache $capture]
-    dict incr bridges [expr {$a eq $b ? "same root branch" : "$a -> $b"}]
-  }
-}
-
 set total [llength $buffers]
 puts "HOLD $total hold buffers in $database"
-puts "HOLD by endpoint of the worst FF hold path through each buffer"
-foreach class [lsort [dict keys $classes]] {
-  puts [format "HOLD   %-28s %6d" $class [dict get $classes $class]]
-}
-puts "HOLD by startpoint"
-foreach from [lsort [dict keys $starts]] {
-  puts [format "HOLD   %-28s %6d" $from [dict get $starts $from]]
-}
-puts "HOLD register to register, by root clock branch (largest 15)"
-set pairs {}
-dict for {pair count} $bridges {
-  lappend pairs [list $pair $count]
-}
-foreach entry [lrange [lsort -integer -decreasing -index 1 $pairs] 0 14] {
-  puts [format "HOLD   %-60s %6d" {*}$entry]
-}
 set masters [dict create]
 foreach inst $buffers {
   dict incr masters [[$inst getMaster] getName]
 }
 puts "HOLD cells: $masters"
 puts "FIGURE hold_buffers $total"
+
+# Classes, with HOLD_CLASSES=1 (about 0.75 s a buffer)
+if {[info exists ::env(HOLD_CLASSES)] && $::env(HOLD_CLASSES) eq "1"} {
+  set classes [dict create]
+  set starts [dict create]
+  set bridges [dict create]
+  set gate_cache [dict create]
+  foreach inst $buffers {
+    set name [$inst getName]
+    set pin [get_pins -quiet $name/A]
+    if {$pin eq ""} {
+      hold_fail "$name has no input pin in the timing graph"
+    }
+    set paths [find_timing_paths -through $pin -path_delay min -group_path_count 1]
+    if {[llength $paths] == 0} {
+      hold_fail "no hold path through $name"
+    }
+    set path [lindex $paths 0]
+    set end [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    if {[get_property $end is_port]} {
+      set class "output port"
+    } else {
+      set cell [get_cells -of_objects $end]
+      set end_pin [get_property $end lib_pin_name]
+      if {[string match fake* [get_property $cell ref_name]]} {
+        set class "macro input"
+      } elseif {$end_pin eq "SI"} {
+        set class "scan-in pin"
+      } else {
+        set class "data pin ($end_pin)"
+      }
+    }
+    dict incr classes $class
+    if {[get_property $start is_port]} {
+      set from "input port"
+    } else {
+      set start_cell [get_cells -of_objects $start]
+      set from [expr {[string match fake* [get_property $start_cell ref_name]] ? "macro" : "register"}]
+    }
+    dict incr starts $from
+    if {$from eq "register" && ![get_property $end is_port]} {
+      set launch [get_full_name [get_cells -of_objects $start]]
+      set capture [get_full_name [get_cells -of_objects $end]]
+      foreach reg [list $launch $capture] {
+        if {![dict exists $gate_cache $reg]} {
+          dict set gate_cache $reg [root_gate [string map {\[ \\\[ \] \\\]} $reg]]
+        }
+      }
+      set a [dict get $gate_cache $launch]
+      set b [dict get $gate_cache $capture]
+      dict incr bridges [expr {$a eq $b ? "same root branch" : "$a -> $b"}]
+    }
+  }
+  puts "HOLD by endpoint of the worst FF hold path through each buffer"
+  foreach class [lsort [dict keys $classes]] {
+    puts [format "HOLD   %-28s %6d" $class [dict get $classes $class]]
+  }
+  puts "HOLD by startpoint"
+  foreach from [lsort [dict keys $starts]] {
+    puts [format "HOLD   %-28s %6d" $from [dict get $starts $from]]
+  }
+  puts "HOLD register to register, by root clock branch (largest 15)"
+  set pairs {}
+  dict for {pair count} $bridges {
+    lappend pairs [list $pair $count]
+  }
+  foreach entry [lrange [lsort -integer -decreasing -index 1 $pairs] 0 14] {
+    puts [format "HOLD   %-60s %6d" {*}$entry]
+  }
+}
 set target [need HOLD_BUFFERS_TARGET]
 set bar [need HOLD_BUFFERS_BAR]
 puts "HOLD [expr {$total <= $target ? "MET" : "MISS"}] $total hold buffers, target $target, bar $bar"
