@@ -93,22 +93,25 @@ proc window {name} {
   set report [sta::redirect_string_end]
   puts $report
   set figures {}
+  set leakages {}
   foreach group {Sequential Combinational Clock Macro Pad Total} {
     if {![regexp "\n\\s*$group\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $report -> internal switching leakage total]} {
       power_fail "$name: no $group row in the power report"
     }
     dict set figures $group $total
+    dict set leakages $group $leakage
   }
   set cells [expr {[dict get $figures Total] - [dict get $figures Macro]}]
   set window [need POWER_[string toupper $name]_WINDOW]
   puts [format "POWER %s window %s ns: %d of %d pins annotated (%.1f%%), standard cells %.4f mW, macros %.4f mW" \
           $name $window $annotated [expr {$annotated + $missing}] $share [expr {1e3 * $cells}] \
           [expr {1e3 * [dict get $figures Macro]}]]
-  return [list $cells [dict get $figures Macro] $share [dict get $figures Clock]]
+  set cell_leakage [expr {[dict get $leakages Total] - [dict get $leakages Macro]}]
+  return [list $cells [dict get $figures Macro] $share [dict get $figures Clock] $cell_leakage]
 }
 
-lassign [window load] load_cells load_macros load_share load_clock
-lassign [window idle] idle_cells idle_macros idle_share idle_clock
+lassign [window load] load_cells load_macros load_share load_clock load_leakage
+lassign [window idle] idle_cells idle_macros idle_share idle_clock idle_leakage
 
 if {$load_cells <= 0} {
   power_fail "full-load standard-cell power is $load_cells W"
@@ -120,6 +123,8 @@ puts [format "FIGURE idle_macro_power_mw %.4f" [expr {1e3 * $idle_macros}]]
 puts [format "FIGURE load_macro_power_mw %.4f" [expr {1e3 * $load_macros}]]
 puts [format "FIGURE idle_clock_power_mw %.4f" [expr {1e3 * $idle_clock}]]
 puts [format "FIGURE load_clock_power_mw %.4f" [expr {1e3 * $load_clock}]]
+puts [format "FIGURE load_leakage_mw %.4f" [expr {1e3 * $load_leakage}]]
+puts [format "FIGURE idle_leakage_mw %.4f" [expr {1e3 * $idle_leakage}]]
 puts [format "FIGURE idle_ratio_pct %.2f" $ratio]
 
 set minimum_share [need POWER_MIN_ANNOTATED_PCT]
