@@ -108,6 +108,13 @@ if {$cell_odb ne $floorplan_odb} {
 set cells 0
 set physical 0
 set vt_counts [dict create L 0 R 0 SL 0]
+# Kinds by the names that the flow gives: hold buffers (hold*), the clock
+# tree's buffers, inverters and dummy loads (the tree builder's clkbuf*,
+# delaybuf* and clkload*, the flow's macro_clock_buffer*, clock_pad* and
+# clock_split*), and clock gates (ICG masters)
+set kinds [dict create hold 0 clock_tree 0 clock_gates 0]
+set kind_area [dict create all 0.0 hold 0.0 clock_tree 0.0]
+set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -118,6 +125,18 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
+  set name [$inst getName]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  dict set kind_area all [expr {[dict get $kind_area all] + $area}]
+  if {[string match hold* $name]} {
+    dict incr kinds hold
+    dict set kind_area hold [expr {[dict get $kind_area hold] + $area}]
+  } elseif {[regexp {^(clkbuf|delaybuf|clkload|macro_clock_buffer|clock_pad|clock_split)} $name]} {
+    dict incr kinds clock_tree
+    dict set kind_area clock_tree [expr {[dict get $kind_area clock_tree] + $area}]
+  } elseif {[string match ICG* [$master getName]]} {
+    dict incr kinds clock_gates
+  }
   if {[regexp {_(L|R|SL)$} [$master getName] -> vt]} {
     dict incr vt_counts $vt
   }
@@ -131,6 +150,12 @@ set slvt_share [expr {100.0 * [dict get $vt_counts SL] / $cells}]
 puts "INFO SLVT share from $cell_odb"
 puts "FIGURE standard_cells $cells"
 puts "FIGURE physical_only_cells $physical"
+puts "FIGURE hold_buffer_cells [dict get $kinds hold]"
+puts "FIGURE clock_tree_cells [dict get $kinds clock_tree]"
+puts "FIGURE clock_gate_cells [dict get $kinds clock_gates]"
+puts [format "FIGURE standard_cell_area_um2 %.1f" [dict get $kind_area all]]
+puts [format "FIGURE hold_buffer_area_um2 %.1f" [dict get $kind_area hold]]
+puts [format "FIGURE clock_tree_area_um2 %.1f" [dict get $kind_area clock_tree]]
 puts "FIGURE lvt_cells [dict get $vt_counts L]"
 puts "FIGURE rvt_cells [dict get $vt_counts R]"
 puts "FIGURE slvt_cells [dict get $vt_counts SL]"
