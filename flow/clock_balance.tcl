@@ -201,7 +201,7 @@ proc clock_balance_early {early_ps step_ps master_name} {
       $input connect $from
       incr padded
     }
-    utl::info FLW 961 "clock balance round $round: $padded early branches padded"
+    utl::info FLW 982 "clock balance round $round: $padded early branches padded"
     if {$padded == 0} break
     estimate_parasitics -placement
   }
@@ -214,6 +214,6 @@ proc clock_balance {} {
   global_connect
   set offsets [clock_balance_offsets]
   set values [dict values $offsets]
-  utl::info FLW 960 [format "clock balance: %d delay buffers taken out, %d buffers added; registers %+.1f to %+.1f ps from the mean at SS" \
+  utl::info FLW 981 [format "clock balance: %d delay buffers taken out, %d buffers added; registers %+.1f to %+.1f ps from the mean at SS" \
     $removed $added [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }

@@ -388,7 +388,34 @@ for {set attempt 1} {1} {incr attempt} {
   } message]
   set output [utl::teeStringEnd]
   if {!$failed} {
-    break
+    # Violations left where the rerouted nets meet kept wires (five shorts
+    # and a cut spacing in run r18, unchanged over the router's iterations):
+    # every net named in the report loses its wires and is routed again.
+    set left [detailed_route_num_drvs]
+    if {$left == 0 || $attempt == 6} {
+      break
+    }
+    set file [open $drc_report]
+    set report [read $file]
+    close $file
+    set named {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+      dict set named $name 1
+    }
+    set rerouted 0
+    foreach name [lsort [dict keys $named]] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+    utl::info FLW 980 "attempt $attempt: $left violations, $rerouted nets named in them routed again"
+    if {$rerouted == 0} {
+      break
+    }
+    continue
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
   if {[llength $pins] == 0 || $attempt == 6} {

@@ -27,7 +27,7 @@ FLOW_FLOORPLAN_INPUTS := $(FLOW_ROOT)/flow/layout.mk $(FLOW_ROOT)/flow/scan_swap
   $(FLOW_ROOT)/flow/pdn.tcl $(FLOW_ROOT)/flow/set_rc.tcl
 FLOW_PLACE_INPUTS := $(FLOW_ROOT)/flow/pins.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl
 FLOW_CTS_INPUTS := $(FLOW_ROOT)/flow/pre_cts.tcl $(FLOW_ROOT)/flow/clock_balance.tcl $(FLOW_ROOT)/flow/scan_enable.tcl $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/flow/port_clock.tcl
-FLOW_GROUTE_INPUTS := $(FLOW_ROOT)/flow/pre_grt.tcl
+FLOW_GROUTE_INPUTS :=
 FLOW_ROUTE_INPUTS :=
 FLOW_ECO_INPUTS := $(FLOW_ROOT)/flow/port_clock.tcl $(FLOW_ROOT)/flow/eco_split.tcl $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_apply.tcl
 FLOW_FINAL_INPUTS :=

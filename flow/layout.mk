@@ -34,7 +34,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_ma
   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(TMU_FLOW)/pre_grt.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -156,7 +156,8 @@ proc port_clock_all_registers {} {
 # r11 to r13 the first flop of chain 5 (u_env.apply_sum[82]) came 44 to 45 ps
 # early at SS. Once the tree is built, each end of chains 0 to 6 goes to the
 # nearest flop whose clock arrives within a few ps of the mean at both
-# corners: only SI pins are joined anew, so the chain keeps its flops.
+# corners. Only SI pins are joined anew: the chosen flop leaves the chain it
+# was in, whose neighbours are joined, so chains can differ by a flop or two.
 
 # The SI pin reached from a net through buffers and inverters
 proc scan_next_si {net} {

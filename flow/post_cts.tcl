@@ -121,7 +121,9 @@ estimate_parasitics -placement
 # Hold repair may use the kit's hold buffer HB4xp67 (regular Vt): it gives
 # about 35 ps at FF for 0.102 um2, where BUFx2 gives about 15 ps for 0.073 um2,
 # so a hold fix of the same size takes fewer cells and less area. The flow
-# bars the kit's other xp cells (weak drive) and keeps them barred.
+# bars the kit's other xp cells (weak drive) and keeps them barred. The repair
+# after global routing sets the barred list again and keeps BUFx2; a trial
+# with HB4xp67 there took as many buffers (run record r17).
 if {![info exists ::env(TMU_HOLD_CELL)] || $::env(TMU_HOLD_CELL) ne "BUFx2"} {
   unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
 }
