@@ -388,34 +388,7 @@ for {set attempt 1} {1} {incr attempt} {
   } message]
   set output [utl::teeStringEnd]
   if {!$failed} {
-    # Violations left where the rerouted nets meet kept wires (five shorts
-    # and a cut spacing in run r18, unchanged over the router's iterations):
-    # every net named in the report loses its wires and is routed again.
-    set left [detailed_route_num_drvs]
-    if {$left == 0 || $attempt == 6} {
-      break
-    }
-    set file [open $drc_report]
-    set report [read $file]
-    close $file
-    set named {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
-      dict set named $name 1
-    }
-    set rerouted 0
-    foreach name [lsort [dict keys $named]] {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-      }
-    }
-    utl::info FLW 980 "attempt $attempt: $left violations, $rerouted nets named in them routed again"
-    if {$rerouted == 0} {
-      break
-    }
-    continue
+    break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
   if {[llength $pins] == 0 || $attempt == 6} {
@@ -440,11 +413,18 @@ foreach entry $kept_rules {
   $net setNonDefaultRule $rule
 }
 
+# A split that does not route clean is dropped: the routed database goes on
+# unchanged, and the check pass holds its clock pins to the limit of 60 ps.
+# In run r18 the one split net (a pin at 55.0 ps) left five shorts and a
+# cut-spacing marker that no iteration cleared, nor a second route of every
+# net named in them.
+set violations [detailed_route_num_drvs]
+if {$violations > 0 || ![design_is_routed]} {
+  utl::warn FLW 980 "split nets routed with $violations violations; the split is dropped and the routed database kept"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_3_split.odb
+  exit
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_split_antennas.log
 filler_placement $::env(FILL_CELLS)
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_3_split.odb
-set violations [detailed_route_num_drvs]
-if {$violations > 0 || ![design_is_routed]} {
-  utl::error FLW 973 "split nets routed with $violations violations"
-}
