@@ -117,8 +117,10 @@ proc vt_repair {side} {
         if {$inst eq "NULL"} continue
         set old [$inst getMaster]
         # A scan flop may go to a slower threshold voltage for hold, where a
-        # scan-in path has no other cell left to slow down.
-        set fixed [expr {$side eq "min" ? {^(DFF|ICG|DHL|DLL|ASYNC)} : {^(DFF|SDF|ICG|DHL|DLL|ASYNC)}}]
+        # scan-in path has no other cell left to slow down, and to a faster
+        # one for setup, where every logic cell of the path is already in the
+        # fastest (run r18: -7.6 ps left from a launching flop in low Vt).
+        set fixed {^(DFF|ICG|DHL|DLL|ASYNC)}
         if {[regexp $fixed [$old getName]] || [$old isBlock]} continue
         set new [vt_variant [$old getName] $side]
         if {$new eq "" || $new eq "NULL"} continue
