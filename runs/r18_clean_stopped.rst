@@ -37,3 +37,29 @@ Commit 123c268 drops a split that does not route clean. The routed database then
 and the check pass still fails the flow if any register clock pin is over 60 ps. The ECO stage of r18
 was not run again with that commit, because the machine's memory holds only one router at a time and
 run r19 was routing.
+
+Checks on the routed database
+-----------------------------
+
+The ECO stage's later passes were run by hand on r18's routed database (``5_3_fillcell.odb``, taken
+as the split database, that is without the split), in a scratch folder:
+
+* Clock pins at TT: worst 55.0 ps, none over 60 ps.
+* Port registers: 590 of ``clk`` from -17.0 to +33.9 ps at SS, 10.59 ps to spare (release 1.0.1:
+  16.67 ps), and from -11.6 to +23.3 ps at FF, 21.14 ps to spare. ``clk_csr`` had 197.21 ps to spare.
+* Setup before the ECO's swaps: -11.3 ps at SS, TNS -55.9 ps (release 1.0.1, run r15: -58.4 ps and
+  -205.1 ps). The swaps of the flow at 123c268 stopped at -7.6 ps (TNS -13.3 ps). The worst path runs
+  from the ungated flop ``u_bump.u_skid.g_select[14].select`` (``SDFHx1`` in low Vt) to
+  ``u_bump.u_filter.row0_sum[47]``, every logic cell on it in SLVT. With scan flops allowed to take a
+  faster Vt for setup (commit 219c1b1), the setup pass ended at +3.7 ps with TNS 0 (85 swaps).
+* ``scripts/clock_latency.sh`` (extraction from the routing): SS 230.9 to 337.5 ps, mean 287.5 ps,
+  register spread 84.2 ps; FF 134.6 to 202.3 ps, mean 168.7 ps, register spread 54.9 ps (release
+  1.0.1, run r15: SS 328.3 to 462.2 ps, mean 422.0 ps, spread 132.1 ps). Targets met: SS and FF
+  spread, FF latency. Missed: SS latency (337.5 against 330 ps) and the macro offset (56.7 ps at SS
+  against 44 ps, 34.0 ps at FF against 30 ps).
+
+The 197 ungated registers arrive last, at 334.6 to 337.5 ps at SS. Their tree (``clk_regs``) hangs
+behind twelve ``BUFx16f`` delay buffers that the tree builder placed to match its estimate of the
+gated subtrees. On placement estimates the balance step saw these registers near the mean, so it kept
+the chain. After routing, the gated subtrees, whose delay is mostly wire, came out faster than their
+estimate, and the chain, whose delay is mostly cells, did not.
