@@ -5,11 +5,12 @@ Lapua-TMU integration notes
 Lapua-TMU (``tmu``) is one hard macro, placed forty times on the GPU, one in each shader cluster. Every
 instance is identical and has its own pixel ports, L2 port, register port, clocks, resets and scan
 chains. These notes give what the chip top needs to place, connect, time and power it. The behaviour
-at the ports is specified in the Lapua-TMU interface. Figures marked run r15 come from the final
-database of that run (release 1.0.1, commit 61397be, flow of commit 919eca6, RTL of commit 288fe56),
-which is also the database behind the views in ``build/views/``. That run signs the block off, and
-run r16, a second clean build of the same inputs, gave the same routed database. Figures marked run
-r11 come from release 1.0 and are unchanged in release 1.0.1: its LEF is the same file.
+at the ports is specified in the Lapua-TMU interface. Figures marked run r19 come from the final
+database of that run (release 1.1, commit 58a2539, flow of commit 219c1b1, RTL of commit 288fe56),
+which is also the database behind the views in ``build/views/``. Figures marked run r15 are release
+1.0.1's, kept where this release did not read them again; its LEF abstract is the same file as
+release 1.1's. Run r19 signs the block off. Figures marked run r11 come from release 1.0 and are
+unchanged since: its LEF is the same file.
 
 
 Views
@@ -194,14 +195,14 @@ r15), so the chip's tree can balance ``clk`` at the block's pin against its neig
      - SS, min to max (ps)
      - FF, min to max (ps)
    * - ``clk``
-     - 275 to 425
-     - 176 to 285
+     - 281 to 402
+     - 179 to 265
    * - ``clk_csr``
-     - 118 to 125
-     - 72 to 78
+     - 95 to 106
+     - 59 to 65
 
-Sign-off puts the mean ``clk`` arrival at the registers 412 ps after the pin at SS (311 ps at TT,
-256 ps at FF) in run r15. The port budgets below are taken against that mean arrival, so the chip
+Sign-off puts the mean ``clk`` arrival at the registers 379 ps after the pin at SS (283 ps at TT,
+231 ps at FF) in run r19. The port budgets below are taken against that mean arrival, so the chip
 should deliver ``clk`` to the block and to its neighbours such that their registers see the same mean
 arrival. Skew between them comes out of the external part of the budget.
 
@@ -269,33 +270,29 @@ gate, and must be held low in functional mode. Shift runs at 5.0 ns on both cloc
 
    * - chain
      - clock
-     - flops (run r15)
+     - flops (run r19)
      - ``scan_out`` against ``scan_in``
-   * - 0, 5, 6
+   * - 0, 3, 4, 5, 6
      - ``clk``
      - 1,567 each
      - inverted
-   * - 1, 2
-     - ``clk``
-     - 1,565 each
-     - inverted
-   * - 3
-     - ``clk``
-     - 1,568
-     - same polarity
-   * - 4
+   * - 1
      - ``clk``
      - 1,566
+     - same polarity
+   * - 2
+     - ``clk``
+     - 1,564
      - same polarity
    * - 7
      - ``clk_csr``
      - 86
      - same polarity
 
-A shift of every chain through the netlist of run r15 (``scripts/scan_shift.sh``) delays each pattern
+A shift of every chain through the netlist of run r19 (``scripts/scan_shift.sh``) delays each pattern
 by exactly the chain length, with no mismatch. Chain lengths and polarities follow the stitching and
-the move of chain ends after the clock tree (in release 1.0 chains 0, 1, 3 and 5 held 1,566 flops and
-kept their polarity), so the test program should take them from the netlist that is delivered.
+the move of chain ends after the clock tree (in release 1.0.1 chains 0, 5 and 6 held 1,567 flops,
+chains 1 and 2 1,565, chain 3 1,568 and chain 4 1,566), so the test program should take them from the netlist that is delivered.
 
 
 Registers
@@ -312,9 +309,9 @@ Power
 =====
 
 The block is delivered with two figures measured on the workload run of the testbench, on the netlist
-of run r15 with parasitics extracted from the routing. Both are at the typical corner (TT, 0.7 V,
+of run r19 with parasitics extracted from the routing. Both are at the typical corner (TT, 0.7 V,
 25 C), the only corner at which the macros have views, on the ``VDD`` supply, and both windows
-annotate all 284,834 pins from the run's activity. The full-load window runs from the first to the last result of four all-hit passes
+annotate all 280,357 pins from the run's activity. The full-load window runs from the first to the last result of four all-hit passes
 over warm caches, at one pixel a clock. The idle window is the 300 cycles that start 16 cycles after
 that stream has drained, with no quad in flight, the unit enabled and both clocks running.
 
@@ -329,23 +326,23 @@ that stream has drained, with no quad in flight, the unit enabled and both clock
      - macros (mW, estimate)
    * - full load
      - 995.680 to 2,815.463
-     - 33.91
-     - 11.69
+     - 31.15
+     - 9.17
      - 37.43
    * - idle
      - 2,831.910 to 3,098.610
-     - 2.05
-     - 1.56
+     - 1.68
+     - 1.20
      - 1.29
 
-The idle ratio is standard-cell idle power over standard-cell full-load power, 2.05 / 33.91 = 6.03%,
+The idle ratio is standard-cell idle power over standard-cell full-load power, 1.68 / 31.15 = 5.39%,
 against the specification's 15%. The clock network is the tree's buffers and the clock gates, and its
 power is part of the standard-cell figure. The macro figures rest on the abstract SRAM models and are
-estimates. For forty units the chip's idle figure is forty times the block's, 82 mW of standard cells
+estimates. For forty units the chip's idle figure is forty times the block's, 67 mW of standard cells
 and 52 mW of macros (estimate).
 
 Sign-off's own power check reads the whole workload run (3,100 ns, TT, all 283,666 pins annotated)
-and gives 70.1 mW in run r15, of which 40.7 mW is macros (estimate) and 10.6 mW the clock network. The activity
+and gives 67.9 mW in run r19, of which 40.7 mW is macros (estimate) and 8.5 mW the clock network. The activity
 of both comes from a simulation without cell delays, so glitch power is left out.
 
 The figures are rebuilt with ``make own-checks``, which runs ``scripts/power_windows.sh`` on the final
@@ -365,14 +362,17 @@ Known limits
 * The Liberty models cover the ``func`` mode. ``scan_en`` has no arcs, and shift timing at the chip
   level has to come from the SDC and netlist. Twelve inputs reach no cell and seven outputs are tied,
   so they have no arcs either.
-* The port registers of ``clk`` sit within 27.78 ps of the mean arrival at SS in run r15, against the
-  window of 44.45 ps, and the flow fails a build in which one lies within 5 ps of the window's edge at
-  SS or FF. In release 1.0 a scan chain end sat at the window's edge (44.42 ps in run r11), and one
-  rebuild failed sign-off there.
-* Two clean builds of release 1.0.1 (runs r15 and r16) gave the same routed database at the pinned
-  thread counts (8, and 14 for detailed routing). Other thread counts are not tried and can give
-  other routes.
-* Hold passes by 1.4 ps at FF in run r15, on a scan-input path, with no designed margin after routing.
-* The supply straps are fixed by ``flow/pdn.tcl``. Pin positions come from run r11, and chain lengths
-  and the IR figures from run r15; a rebuild with other flow inputs can move them by a few microns or
-  flops.
+* The port registers of ``clk`` sit within 33.86 ps of the mean arrival at SS in run r19 (27.78 ps in
+  release 1.0.1), against the window of 44.45 ps, and the flow fails a build in which one lies within
+  5 ps of the window's edge at SS or FF. In release 1.0 a scan chain end sat at the window's edge
+  (44.42 ps in run r11), and one rebuild failed sign-off there.
+* The worst register clock pin is 55.0 ps at TT in run r19, against 60. The flow's split of that leaf
+  net did not route clean and was dropped.
+* Two clean builds of release 1.1 (runs r18 and r19) gave the same routed database at the pinned
+  thread counts (8, and 14 for detailed routing), as did runs r15 and r16 of release 1.0.1. Other
+  thread counts are not tried and can give other routes.
+* Hold passes by 4.3 ps at FF and setup by 3.7 ps at SS in run r19, with no designed hold margin after
+  routing. Leave margin for the chip's own on-chip variation on these arcs.
+* The supply straps are fixed by ``flow/pdn.tcl``. Pin positions come from run r11, chain lengths
+  from run r19 and the IR figures from run r15 (run r19: 1.83% on the worst rail); a rebuild with
+  other flow inputs can move them by a few microns or flops.

@@ -786,9 +786,9 @@ on the routed parasitics. All other sinks are balanced to that latency:
 
 ``scripts/clock_latency.sh`` measures these figures on the routed database at SS and at FF, by unit,
 by root gate and at every macro clock pin, and runs in ``make own-checks``. A missed target is
-reported. A figure worse than release 1.0.1's fails the script. For release 1.0.1 these bars are
-462.2 ps and 297.7 ps for latency, 132.1 ps and 94.5 ps for spread, and 73.6 ps and 45.4 ps for the
-macro offset (run r15).
+reported. A figure worse than release 1.0.1's fails the script. These bars are release 1.0.1's
+figures (run r15) rounded up to the next 0.1 ps: 462.3 ps and 297.8 ps for latency, 132.2 ps and
+94.6 ps for spread, and 73.7 ps and 45.5 ps for the macro offset, at SS and FF.
 
 In release 1.0.1 (run r15), latency ran from 328 to 462 ps at SS and from 198 to 298 ps at FF, with
 9 to 15 cells from the pin to a clock pin. The tree builder builds an H-tree for each of the
@@ -815,6 +815,15 @@ Building the tree to the plan needs trunk buffers placed by query and sinks grou
 place, with the 334 nets built as one tree. That is not done in this release, so the latency
 targets stay open.
 
+In release 1.1 (run r19, on the flow's SPEF), ``clk`` latency runs from 333.3 to 438.1 ps at SS
+(mean 390.5 ps) and from 202.8 to 278.1 ps at FF (mean 237.4 ps), with 10 to 17 cells from the pin to
+a clock pin. The register spread is 96.0 ps at SS and 68.5 ps at FF, inside its targets. The largest
+latency misses its targets by 108 ps (SS) and 68 ps (FF), and the macro clock pins lie up to 57.2 ps
+(SS) and 40.7 ps (FF) from the mean, against 44 and 30 ps. The balance step works on placement
+estimates, on which it left the registers within -34.8 and +41.8 ps of the mean at SS (with the
+derates). After routing the spread is 96.0 ps. Where that balance was lost, branch by branch, was not
+traced.
+
 Tree construction
 ^^^^^^^^^^^^^^^^^
 
@@ -824,7 +833,9 @@ net. Register clock pins must stay under 60 ps at TT. OpenROAD models a leaf net
 and routes it on M2 and M3 (36 to 46 ohm/um), so a long leaf net can pass the limit after routing
 although its estimate after the tree is well under it. We therefore check every register clock pin
 on the routed database at TT. A leaf net with a pin over 55 ps gets a copy of its driver, placed
-beside the driver, which takes the far sinks, and only the changed nets are routed again. The check
+beside the driver, which takes the far sinks, and only the changed nets are routed again. A split
+that does not route clean is dropped, and the routed database goes on unchanged (runs r18 and r19,
+where the one split left five routing markers and the worst pin stayed at 55.0 ps). The check
 fails the flow if any pin is still over 60 ps. In run r11 two leaf nets were split, and the worst of
 the 11,051 register clock pins went from 68.5 ps to 54.8 ps.
 
@@ -834,10 +845,11 @@ timed ports. The tree spreads the register clock pins over about 130 ps, and sca
 chain ends by place before the tree exists, so an end can fall outside the window (run records r13
 and r14). Once the tree is built, each end of chains 0 to 6 therefore moves to the nearest flop within
 6 ps (SS) and 4 ps (FF) of the mean. The chosen flop leaves the chain it was in, whose neighbours are
-joined, so chains can differ by a flop or two in length (1,565 to 1,568 flops in run r15); the test
+joined, so chains can differ by a flop or two in length (1,564 to 1,567 flops in run r19); the test
 program takes the lengths from the delivered netlist. On the routed database the flow checks every
-port register at SS and at FF and fails if one is within 5 ps of the window's edge. In run r15 the
-590 port registers of ``clk`` lay from -24.3 to +27.8 ps at SS, 16.67 ps inside the window.
+port register at SS and at FF and fails if one is within 5 ps of the window's edge. In run r19 the
+590 port registers of ``clk`` lay from -17.0 to +33.9 ps at SS, 10.59 ps inside the window (run r15:
+16.67 ps).
 
 State writes and local copies
 -----------------------------
@@ -948,7 +960,7 @@ Scan
 Every flop is a scan flop. Synthesis maps to ``DFFHQNx1`` and a script swaps each for ``SDFHx1`` (0.0729
 um2 larger) before placement. Eight chains are stitched in placement order: chains 0 to 6 on ``clk``,
 1,566 or 1,567 flops each at stitching (a flop or two more or fewer once the chain ends have moved,
-Clock tree), and chain 7 on ``clk_csr`` with 86 (run r15). Chain ends are the ``scan_in[7:0]`` and
+Clock tree), and chain 7 on ``clk_csr`` with 86 (run r19). Chain ends are the ``scan_in[7:0]`` and
 ``scan_out[7:0]`` pins on the south edge. In the RTL ``scan_in`` is unread and ``scan_out`` is tied
 low, and the scan script connects them. In ``shift`` both clocks run at 5.0 ns with ``scan_en`` high,
 which also forces every clock gate open.
@@ -1453,6 +1465,61 @@ only at scan-in pins, because the flow times the shift paths at the functional c
 hop between two flops under different clock gates is shorter than their clock skew at FF. Another
 1,656 lie on paths from input ports (791 on ``l2_rsp_data`` alone), whose minimum input delay is zero
 while the tree delays the capturing clock.
+
+Release 1.1 halves the hold buffers. The tree step's hold repair may use the kit's hold buffer
+``HB4xp67``, which gives about 35 ps at FF for 0.102 um2, where ``BUFx2`` gives about 15 ps for
+0.073 um2. The repair after global routing keeps ``BUFx2``. ``make hold-report`` classes each hold
+buffer by the worst FF hold path through it, in the functional mode. Release 1.0.1 is run r15's final
+database. Release 1.1 is the routed database of runs r18 and r19, which are byte-equal; the ECO stage
+after it changes only threshold voltages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - hold buffers
+     - release 1.0.1
+     - release 1.1
+     - change
+   * - all
+     - 5,174 (``BUFx2``)
+     - 2,787 (2,586 ``HB4xp67``, 201 ``BUFx2`` and ``BUFx4``)
+     - -46%
+   * - ending at a functional data pin
+     - 3,686
+     - 1,670
+     - -55%
+   * - ending at a scan-in pin
+     - 869
+     - 626
+     - -28%
+   * - ending at a macro input
+     - 619
+     - 491
+     - -21%
+   * - starting at an input port
+     - 2,218
+     - 773
+     - -65%
+   * - register to register, both in one root clock branch
+     - 835
+     - 709
+     - -15%
+   * - from ``u_fetch1``'s root branch to ``u_bump``'s
+     - 402
+     - 173
+     - -57%
+   * - from the leaf gate ``_131302_`` on the root net to ``u_fetch2``'s root branch
+     - 389
+     - 188
+     - -52%
+
+The count stays above the release's target of 2,600. Every hold path still needs the same delay:
+the 8 ps hold uncertainty, the tree step's 10 ps margin, 5% OCV on each side of the clock paths that
+are not shared, and the skew between branches. Only the cell that gives the delay changed. The
+largest remaining classes are paths inside one root branch (709) and from input ports (773). The
+input-port paths have a minimum input delay of zero against the registers' mean arrival. The
+branch-pair counts follow the same pairs as before, so the balance step did not remove the cause.
 
 A smaller parameter does not bring the count back. At 2 (and at 3, which builds the same filter) one
 row blender serves both rows on consecutive cycles, so each filter takes a pixel every other cycle

@@ -181,6 +181,35 @@ stage did not produce the figure.
      - 0
      - 0
      - as r15
+   * - r17
+     - tree-step trials on r15's placed database: tree buffers, ``HB4xp67`` hold buffers, balance
+       step (scratch, 4 threads)
+     - clock tree (11 trials)
+     - -1.7 to -16.9 (tree step)
+     - -4.4 to -349
+     - \-
+     - \-
+     - \-
+     - 2,231 to 4,863 hold buffers
+   * - r18
+     - commit 4b2e830 (release 1.1 flow) from an empty ``build/`` with ``--record``
+     - ECO stage, stopped: a leaf-clock split left five routing markers (FLW-0973)
+     - -20.6 (global route); -11.3 (routed, before the swaps)
+     - -92.8 (global route)
+     - +8.3 (global route)
+     - 0
+     - 0 (detailed route)
+     - 2,786 hold buffers after global routing
+   * - r19
+     - commit 688f1ef from an empty ``build/`` with ``--record``, brought to 219c1b1 before its ECO
+       stage; then ``--release`` at 58a2539 (release 1.1)
+     - GDS and two whole sign-off runs (SIGNOFF PASS; with the release bars, SIGNOFF PASS)
+     - +3.7 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0
+     - 13,745 (11,474 cells, 2,271 macros); 78,136 cells (2,787 hold buffers)
 
 Records:
 
@@ -205,5 +234,10 @@ Records:
   61397be: release 1.0.1, SIGNOFF PASS.
 - ``r16_repeat.rst``: the same commit again from an empty build folder: SIGNOFF PASS, and the same
   routed database as r15.
+- ``r17_tree_trials.rst``: tree-step trials for release 1.1: tree buffers, hold buffer, balance step.
+- ``r18_clean_stopped.rst``: the first clean build of the release 1.1 flow, stopped in the ECO stage,
+  and the checks on its routed database.
+- ``r19_release.rst``: ``make signoff`` from an empty build folder, then the release bars at 58a2539:
+  release 1.1.
 
-``signoff.csv`` holds the main figures of run r15, as ``signoff run --record`` wrote them.
+``signoff.csv`` holds the main figures of run r19, as ``signoff run --record`` wrote them.

@@ -52,14 +52,15 @@ as the split database, that is without the split), in a scratch folder:
   from the ungated flop ``u_bump.u_skid.g_select[14].select`` (``SDFHx1`` in low Vt) to
   ``u_bump.u_filter.row0_sum[47]``, every logic cell on it in SLVT. With scan flops allowed to take a
   faster Vt for setup (commit 219c1b1), the setup pass ended at +3.7 ps with TNS 0 (85 swaps).
-* ``scripts/clock_latency.sh`` (extraction from the routing): SS 230.9 to 337.5 ps, mean 287.5 ps,
-  register spread 84.2 ps; FF 134.6 to 202.3 ps, mean 168.7 ps, register spread 54.9 ps (release
-  1.0.1, run r15: SS 328.3 to 462.2 ps, mean 422.0 ps, spread 132.1 ps). Targets met: SS and FF
-  spread, FF latency. Missed: SS latency (337.5 against 330 ps) and the macro offset (56.7 ps at SS
-  against 44 ps, 34.0 ps at FF against 30 ps).
+* ``scripts/clock_latency.sh`` with its own extraction of the routing (no SPEF given) put the SS
+  latency at 230.9 to 337.5 ps, mean 287.5 ps. Those figures are wrong. On run r19's final database,
+  whose routing is the same, the flow's SPEF gives 333.3 to 438.1 ps, mean 390.5 ps, and sign-off's
+  mean arrival (379.0 ps, with the derates) is close to that. The script's session does not load the
+  flow's layer and via resistances, which its extraction uses. The cause was not traced further. The
+  script now needs a SPEF (run record r19).
 
-The 197 ungated registers arrive last, at 334.6 to 337.5 ps at SS. Their tree (``clk_regs``) hangs
-behind twelve ``BUFx16f`` delay buffers that the tree builder placed to match its estimate of the
-gated subtrees. On placement estimates the balance step saw these registers near the mean, so it kept
-the chain. After routing, the gated subtrees, whose delay is mostly wire, came out faster than their
-estimate, and the chain, whose delay is mostly cells, did not.
+The worst path above is launched through twelve ``BUFx16f`` delay buffers that the tree builder put
+ahead of the ungated registers' tree (``clk_regs``), at 426.5 ps with the derates, and captured 86 ps
+earlier under ``u_bump``'s leaf gate ``_131300_``. The message of commit 219c1b1 says that the
+ungated registers sit about 50 ps after the mean once routed. That figure came from the wrong
+extraction above. With the flow's SPEF (run r19), they lie 10 to 31 ps after the mean at SS.

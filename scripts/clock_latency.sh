@@ -11,19 +11,20 @@ spef=${LATENCY_SPEF-${design%.odb}.spef}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 # Targets of the specification's Clock tree plan, and bars at release 1.0.1's
-# figures (run r15): a target missed is reported, a bar missed fails.
+# figures (run r15), rounded up to the next 0.1 ps: a target missed is
+# reported, a bar missed fails.
 export LATENCY_MAX_SLOW_PS=${LATENCY_MAX_SLOW_PS:-330}
 export LATENCY_SPREAD_SLOW_PS=${LATENCY_SPREAD_SLOW_PS:-100}
 export LATENCY_MACRO_SLOW_PS=${LATENCY_MACRO_SLOW_PS:-44}
 export LATENCY_MAX_FAST_PS=${LATENCY_MAX_FAST_PS:-210}
 export LATENCY_SPREAD_FAST_PS=${LATENCY_SPREAD_FAST_PS:-70}
 export LATENCY_MACRO_FAST_PS=${LATENCY_MACRO_FAST_PS:-30}
-export LATENCY_BAR_MAX_SLOW_PS=${LATENCY_BAR_MAX_SLOW_PS:-462.2}
-export LATENCY_BAR_SPREAD_SLOW_PS=${LATENCY_BAR_SPREAD_SLOW_PS:-132.1}
-export LATENCY_BAR_MACRO_SLOW_PS=${LATENCY_BAR_MACRO_SLOW_PS:-73.6}
-export LATENCY_BAR_MAX_FAST_PS=${LATENCY_BAR_MAX_FAST_PS:-297.7}
-export LATENCY_BAR_SPREAD_FAST_PS=${LATENCY_BAR_SPREAD_FAST_PS:-94.5}
-export LATENCY_BAR_MACRO_FAST_PS=${LATENCY_BAR_MACRO_FAST_PS:-45.4}
+export LATENCY_BAR_MAX_SLOW_PS=${LATENCY_BAR_MAX_SLOW_PS:-462.3}
+export LATENCY_BAR_SPREAD_SLOW_PS=${LATENCY_BAR_SPREAD_SLOW_PS:-132.2}
+export LATENCY_BAR_MACRO_SLOW_PS=${LATENCY_BAR_MACRO_SLOW_PS:-73.7}
+export LATENCY_BAR_MAX_FAST_PS=${LATENCY_BAR_MAX_FAST_PS:-297.8}
+export LATENCY_BAR_SPREAD_FAST_PS=${LATENCY_BAR_SPREAD_FAST_PS:-94.6}
+export LATENCY_BAR_MACRO_FAST_PS=${LATENCY_BAR_MACRO_FAST_PS:-45.5}
 
 fail() {
   echo "LATENCY FAIL $*"
@@ -34,8 +35,8 @@ case "$design" in
   *.odb) test -f "$design" || fail "no database $design" ;;
   *) fail "$design is not a database (.odb)" ;;
 esac
-if [ -n "$spef" ] && [ ! -f "$spef" ]; then
-  fail "no SPEF $spef"
+if [ -z "$spef" ] || [ ! -f "$spef" ]; then
+  fail "no SPEF ${spef:-given}"
 fi
 
 status=0

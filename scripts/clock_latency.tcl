@@ -4,8 +4,8 @@
 #
 # One corner per session (LATENCY_CORNER slow or fast). Latency is the
 # propagated arrival of the rising clk edge at the pin, from the clk port,
-# without the SDC's on-chip-variation derates, on the routed parasitics
-# (LATENCY_SPEF, or extracted from the routing). Any missing input, an empty
+# without the SDC's on-chip-variation derates, on the routed parasitics of
+# the flow's SPEF (LATENCY_SPEF). Any missing input, an empty
 # group or a figure past its bar fails the script; a target missed is reported.
 
 proc need {name} {
@@ -61,26 +61,15 @@ set block [ord::get_db_block]
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 source [need LATENCY_SDC]
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
+# The flow's SPEF is required: an extraction in this session, without the
+# flow's layer and via resistances, gave arrivals about 100 ps early (run
+# record r18).
+set spef [need LATENCY_SPEF]
+if {![file exists $spef]} {
+  latency_fail "no SPEF $spef"
 }
-if {[info exists ::env(LATENCY_SPEF)] && $::env(LATENCY_SPEF) ne ""} {
-  if {![file exists $::env(LATENCY_SPEF)]} {
-    latency_fail "no SPEF $::env(LATENCY_SPEF)"
-  }
-  read_spef $::env(LATENCY_SPEF)
-  set parasitics "SPEF $::env(LATENCY_SPEF)"
-} elseif {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  set parasitics "extracted from the routing"
-} else {
-  latency_fail "$database has no routing and no SPEF is given"
-}
+read_spef $spef
+set parasitics "SPEF $spef"
 puts "LATENCY parasitics $parasitics"
 # Nominal delays: the derates belong to the timing checks, not to the tree
 unset_timing_derate

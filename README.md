@@ -9,65 +9,63 @@ filtered luminance. Both caches share one L2 port. The core clock is 1.125 GHz (
 
 ![Routed tmu](doc/images/tmu_placed.png)
 
-The picture is the routed design of run r15 (`make image LAYOUT_ODB=.../6_final.odb`): flip-flops are
+The picture is the routed design of run r19 (`make image LAYOUT_ODB=.../6_final.odb`): flip-flops are
 coloured by unit (red `tmu_pix_in`, orange `tmu_addr1`, green `tmu_fetch1`, blue `tmu_bump`, purple
 `tmu_addr2`, cyan `tmu_fetch2`, magenta `tmu_env`, lime `tmu_rob`, brown `tmu_l2`, navy `tmu_csr`),
 other cells are grey and the ten macros dark.
 
 ## Status
 
-Release 1.0.1 (commit 61397be) is **signed off** by run r15: a `make signoff` of a clean checkout with
-an empty `build/` at the pinned thread counts ends in **SIGNOFF PASS** (28 checks pass; frozen,
-antenna, rebuilt, levels, faults and record have nothing to judge), and `make signoff` with
-`--release` at 61397be passes with the record compared (29 checks pass). Every port register lies at
-least 16.67 ps inside its window at SS and 25.6 ps at FF. Run r16, a second clean rebuild of the same
-flow inputs, gave the same routed database byte for byte (Release 1.0.1 below). The figures below come
-from run r15 (run record r15). Timing and power rest on the typical-only SRAM views (derated by 10%
-for timing), so those figures are estimates. Release 1.0 (3b717bd) is the previous release; a rebuild
-of it can fail sign-off (Release 1.0 below).
+Release 1.1 (commit 58a2539) is **signed off** by run r19: a `make signoff` of a clean checkout with
+an empty `build/` at the pinned thread counts ends in **SIGNOFF PASS** (28 checks pass; frozen, antenna, rebuilt, levels,
+faults and record have nothing to judge), and
+`signoff run signoff/tmu.toml --release` on that database passes with the record compared. The
+figures below come from run r19 (run record r19). Timing and power rest on the typical-only SRAM views
+(derated by 10% for timing), so those figures are estimates. Release 1.0.1 (61397be) is the previous
+release, and the baseline of release 1.1's figures (Release 1.1 below).
 
-| target (specification) | bound | measured (run r15) | from |
+| target (specification) | bound | measured (run r19) | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, 27 ps setup and 8 ps hold uncertainty, 5% OCV | setup +5.2 ps, hold +1.4 ps (FF), both modes met | sign-off `slack` |
-| port budgets and port registers | the specification's budgets; registers within 5% of the period (44.45 ps) of the mean clock arrival | 590 port registers of `clk` within 27.78 ps of the mean at SS, 18.85 ps at FF; the flow's own check gives 16.67 ps to spare at SS and 25.60 ps at FF | sign-off `sdc`, `clocks`; flow check (ECO stage) |
-| clock slew | at most 60 ps at TT | 44.8 ps worst of 11,051 register clock pins; macro pins pass | sign-off `clocks` |
+| core clock at SS, 0.63 V, 100 C | 889 ps, 27 ps setup and 8 ps hold uncertainty, 5% OCV | setup +3.7 ps, hold +4.3 ps (FF), both modes met | sign-off `slack` |
+| port budgets and port registers | the specification's budgets; registers within 5% of the period (44.45 ps) of the mean clock arrival | 590 port registers of `clk` within 33.86 ps of the mean at SS; the flow's own check gives 10.59 ps to spare at SS and 21.14 ps at FF | sign-off `sdc`, `clocks`; flow check (ECO stage) |
+| clock slew | at most 60 ps at TT | 55.0 ps worst of 11,051 register clock pins; macro pins pass | sign-off `clocks` |
 | throughput on hits | 1000 pixels per 1000 cycles | 1000 | sign-off `bench` |
 | hit latency | second tags within 13, output within 24 cycles | 13 and 23 | `scripts/tag_latency.sh`, sign-off `goals` |
-| static IR drop | at most 3% per rail | 1.84% VDD, 1.83% VSS (12.8 mV) | sign-off `ir` |
-| slew and capacitance | Liberty limits | met; worst slew 298.3 ps at FF against 320 | sign-off `electrical` |
-| power on the workload | (figure) | 70.1 mW, 40.7 mW of it macros (estimate), 10.6 mW clock network | sign-off `power` |
-| idle power | at most 15% of full load | 2.05 mW idle against 33.91 mW at full load, 6.03% (standard cells, TT) | `scripts/power_windows.sh` |
-| size | about 48,000 placed cells (estimate); locked ceiling 96,000 | 73,551 at synthesis, 80,381 placed, of them 5,174 hold buffers; `TEXELS_PER_CLOCK` = 4 is the only value within the latency bounds (Sizing in the specification) | sign-off `size`, `placement` |
+| static IR drop | at most 3% per rail | 1.83% (12.8 mV) | sign-off `ir` |
+| slew and capacitance | Liberty limits | met | sign-off `electrical` |
+| power on the workload | (figure) | 67.9 mW, 40.7 mW of it macros (estimate), 8.5 mW clock network | sign-off `power` |
+| idle power | at most 15% of full load | 1.68 mW idle against 31.15 mW at full load, 5.39% (standard cells, TT) | `scripts/power_windows.sh` |
+| size | about 48,000 placed cells (estimate); locked ceiling 96,000 | 73,551 at synthesis, 78,136 placed, of them 2,787 hold buffers; `TEXELS_PER_CLOCK` = 4 is the only value within the latency bounds (Sizing in the specification) | sign-off `size`, `placement` |
 | outline | 24,660 um2 at most | 24,658 um2 | sign-off `goals` |
 | DRC, LVS, routing | no class of error beyond a stock block's | 0 router violations, DRC and LVS pass | sign-off `drc`, `lvs`, `routing` |
 | bench, coverage, mutants | signoff bars | 16 of 16 items; lines 99.85%, branches 98.71%; mutants 29 of 30 and 19 of 20 | sign-off, also in CI |
 | scan | every chain shifts | 8 chains, no mismatch | `scripts/scan_shift.sh` |
 | reset | no control output unknown after reset | none, in Icarus from an all-X start | `scripts/reset_sim.sh` |
-| hand-off views | read back against the database | pass (LEF, netlist, Liberty at SS and FF) | `scripts/views_check.sh` |
-
-The clock slew is met by the ECO stage. OpenROAD models and layer-limits only non-leaf clock nets as
-clock wire, so long leaf nets routed on M2 and M3 passed 60 ps at TT in run r09. The stage now gives
-each leaf net with a pin over 55 ps a copy of its driver, which takes the far sinks, and routes the
-changed nets again (Clock tree in the specification, run records r10, r11 and r15). In run r15 it
-split four nets and took the worst pin from 117.3 ps to 44.8 ps.
-
-The port registers are held by design. Scan stitching picks each chain's ends by place before the tree
-exists, and in release 1.0 the first flop of chain 5 sat 44 to 45 ps early against the window of
-44.45 ps. After the tree, each chain end that lies more than 6 ps (SS) or 4 ps (FF) from the mean now
-moves to the nearest flop within those bounds. On the routed database, the flow fails when a port
-register lies within 5 ps of the window's edge at SS or FF (run records r14 and r15). Setup is worked
-to 5 ps by the ECO swaps, where release 1.0 stopped at the first non-negative slack.
+| hand-off views | read back against the database | pass (LEF, netlist, Liberty at SS and FF); the LEF is the same file as release 1.0.1's | `scripts/views_check.sh` |
 
 Open items:
 
-- Hold passes by 1.4 ps at FF (r15; 1.6 and 2.2 ps in r11 and r12), on a scan-input path. The tree
-  step repairs hold with a 10 ps margin, and the ECO's hold pass works only on paths that fail, so
-  hold has no designed margin after routing.
-- In a clean clone, the global-route database (`5_1_grt.odb`) is not byte-equal between runs r15 and
-  r16, though its routing guides are, and the detailed route after it is. The cause was not traced.
-- Moving a chain end takes a flop out of the chain where it was, so chain lengths change by a flop or
-  two (1,565 to 1,568 in r15). The comment in `flow/port_clock.tcl` still says that the chain keeps its
-  flops. It stays as it is in this release, because a change to a flow input would redo the tree step.
+- Release 1.1 misses three of its own targets (Release 1.1 below): hold buffers (2,787 against
+  2,600), the plan's `clk` latency (438.1 ps at SS against 330, 278.1 ps at FF against 210) and the
+  macro clock pins' offset from the registers' mean (57.2 ps at SS against 44, 40.7 ps at FF against
+  30). Reaching the latency needs the tree built as one, with trunk buffers placed by query, which
+  the tree builder does not do (specification, Clock tree plan).
+- Setup ends at +3.7 ps at SS, short of the ECO's 5 ps margin (release 1.0.1: +5.2 ps). Hold is
+  +4.3 ps at FF, with no designed margin after routing.
+- Port registers have 10.59 ps to spare at SS (release 1.0.1: 16.67 ps), inside the flow's 5 ps.
+- The ECO stage's one leaf-clock split did not route clean in runs r18 and r19 and was dropped, so the
+  worst register clock pin stays at 55.0 ps at TT against the limit of 60 (44.8 ps in release 1.0.1).
+  Why the router leaves the five markers was not traced.
+- The balance step works on placement estimates. On them it left a register spread of 76.6 ps at SS
+  (with the derates); after routing the spread is 96.0 ps (without them). Where the balance was lost
+  was not traced.
+- The first figures of `scripts/clock_latency.sh` on a routed database were taken with its own
+  extraction and came out about 100 ps early (run record r18). The script now needs the flow's SPEF.
+  The power script still extracts in its own session, for release 1.0.1's figures and this
+  release's alike, so its figures compare with each other but were not checked against sign-off's
+  extraction.
+- In a clean clone, the global-route database is not byte-equal between two runs of the same inputs
+  (r15 and r16, r18 and r19), while the databases before and after it are. The cause was not traced.
 - The tree step's delay-buffer rule (`port_clock_pull_in`) still looks at one register per output
   port, the worst path's; the routed check looks at all of them.
 - The rebuild r13 of release 1.0 is recorded from its reported log excerpt. It was not repeated on
@@ -76,12 +74,88 @@ Open items:
   hit-latency bench and in a bounded proof of 40 cycles, while `scripts/prove_l2_gate.sh` fails
   because its k-induction ends undecided) and R-3 (the second cache's allocate state placed away
   from its banks, without a timing cost) stay open.
-- The Sizing section of the specification gives the placed cells by kind for runs r07 and r09, and by
-  unit for run r07 only. Run r15 has 5,174 hold buffers, 25 more than r09 and r11.
+- No clock gate was added, removed or moved in release 1.1, so the review table has no new row. The
+  balance step puts buffers in front of gates' clock pins, which the tree builder also does.
+
+## Release 1.1
+
+Release 1.1 is commit 58a2539. It is the same block for the same slot as release 1.0.1: the RTL,
+outline, pins, modes, locked limits, testbench and function are unchanged. It changes the flow's tree
+step and ECO stage, the own checks and the documents:
+
+- The tree is built from `BUFx12f` and `BUFx16f` in low Vt instead of `BUFx24` at every level
+  (`flow/layout.mk`).
+- A balance step after the tree (`flow/clock_balance.tcl`) takes out delay buffers above registers
+  that all arrive late and puts buffers in front of the highest tree node above registers that all
+  arrive early, on placement estimates at SS (specification, Clock tree plan).
+- The tree step's hold repair may use the kit's hold buffer `HB4xp67` (about 35 ps at FF for
+  0.102 um2, where `BUFx2` gives about 15 ps for 0.073 um2). The repair after global routing keeps
+  `BUFx2`.
+- The ECO stage drops a leaf-clock split that does not route clean, and the check pass still holds
+  every register clock pin to 60 ps. Its setup swaps may take scan flops to a faster Vt.
+- `scripts/clock_latency.sh` measures `clk` latency by unit, root gate and macro at SS and FF against
+  the plan's targets, and `scripts/hold_buffers.sh` counts the hold buffers (`make hold-report` classes
+  them). Both run in `make own-checks`. The power script also gives leakage, and the cell figures give
+  hold buffers, clock-tree cells and clock gates.
+
+| run | what was run | verdict |
+|---|---|---|
+| r17 | tree-step trials on release 1.0.1's placed database (scratch, figures only) | chose the tree of `BUFx12f` and `BUFx16f`, the balance step and `HB4xp67` |
+| r18 | `make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` on a clean checkout of 4b2e830 | stopped in the ECO stage: the one leaf-clock split left five routing markers (FLW-0973) |
+| r19 | `make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` on a clean checkout of 688f1ef, brought to 219c1b1 before its ECO stage (only the ECO's scripts and a run record changed) | SIGNOFF PASS (28 passed); views check and own checks pass |
+| r19 | the record committed (58a2539), then `signoff run signoff/tmu.toml --release` on r19's database | SIGNOFF PASS with the release bars (29 passed, record 22 of 22 items) |
+
+Release 1.1 against the baseline (release 1.0.1, run r15). Latency is the propagated `clk` arrival
+without the SDC's derates on the routed parasitics (`scripts/clock_latency.sh`); sign-off's mean
+arrival and skew include them. Power is at TT on the workload (`scripts/power_windows.sh`, the full
+load and idle windows; sign-off's `power` for the whole run).
+
+| figure | release 1.0.1 (r15) | release 1.1 (r19) | change |
+|---|---|---|---|
+| placed standard cells | 80,381 | 78,136 | -2.8% |
+| standard-cell area | 11,773.7 um2 | 11,474.4 um2 | -2.5% |
+| hold buffers (`hold*`) | 5,174 (377.2 um2) | 2,787 (278.6 um2) | -46% |
+| clock-tree cells (buffers, inverters, dummy loads) | 2,345 (845.7 um2) | 2,427 (642.9 um2) | +3.5% cells, -24% area |
+| clock gates | 323 | 323 | none |
+| `clk` latency at SS, min / mean / max | 328.3 / 422.0 / 462.2 ps | 333.3 / 390.5 / 438.1 ps | max -24.1 ps |
+| `clk` latency at FF, min / mean / max | 197.6 / 261.4 / 297.7 ps | 202.8 / 237.4 / 278.1 ps | max -19.6 ps |
+| register spread, SS / FF | 132.1 / 94.5 ps | 96.0 / 68.5 ps | -27% |
+| macro clock pins from the register mean, SS | -73.6 to +40.2 ps | -57.2 to +47.6 ps | widest -16.4 ps |
+| sign-off mean arrival, SS / skew | 412.0 / 133.3 ps | 379.0 / 96.3 ps | -33.0 / -37.0 ps |
+| clock-network power (sign-off, whole run) | 10.57 mW | 8.52 mW | -19.4% |
+| clock-network power, full load / idle | 11.69 / 1.56 mW | 9.17 / 1.20 mW | -21.5% / -23.3% |
+| standard cells, full load / idle | 33.91 / 2.05 mW | 31.15 / 1.68 mW | -8.1% / -17.9% |
+| standard-cell leakage, full load / idle | 0.161 / 0.226 mW | 0.153 / 0.217 mW | -5.0% / -3.8% |
+| idle ratio | 6.03% | 5.39% | |
+| total power on the workload (sign-off) | 70.13 mW | 67.86 mW | -3.2% |
+| setup at SS before the ECO's swaps | -58.4 ps (TNS -205.1 ps) | -11.3 ps (TNS -55.9 ps) | +47.1 ps |
+| setup at SS, final | +5.2 ps | +3.7 ps | -1.5 ps |
+| hold at FF, final | +1.4 ps | +4.3 ps | +2.9 ps |
+| port registers, spare at SS / FF (flow check) | 16.67 / 25.60 ps | 10.59 / 21.14 ps | -6.1 / -4.5 ps |
+| IR drop (worst rail) | 1.84% | 1.83% | |
+| clock slew at TT, worst pin | 44.8 ps | 55.0 ps | +10.2 ps |
+| wire length | 401,816 um | 386,057 um | -3.9% |
+
+Release 1.1's own targets, against which the run record r19 and the project's scripts hold it:
+
+- hold buffers at most 2,600: **missed**, 2,787 (from 5,174). The tree step's 2,586 are `HB4xp67`;
+  the repair after global routing adds 200 `BUFx2`, and a trial with `HB4xp67` there added as many
+  (run record r17). Each hold path still needs the same delay; the classes are in the
+  specification's Sizing section.
+- clock-network power at least 10% below the baseline: **met**, -19.4% in sign-off's figure
+  (-21.5% in the full-load window). Standard-cell full-load and idle power no higher: **met**, 31.15 mW at full load and 1.68 mW idle (from 33.91 and 2.05 mW).
+- `clk` latency and spread within the plan's targets: the spread targets are **met** (96.0 ps at SS
+  against 100, 68.5 ps at FF against 70). The latency targets of 330 ps (SS) and 210 ps (FF) are
+  **missed** (438.1 and 278.1 ps), as are the macro offsets (57.2 ps against 44 at SS, 40.7 ps
+  against 30 at FF). The plan's latency needs a tree built as one (specification, Clock tree plan).
+- routed setup before the ECO no worse than -20 ps at SS: **met**, -11.3 ps.
+- port registers at least 5 ps inside the window at SS and FF: **met**, 10.59 and 21.14 ps.
+- setup and hold met in both modes at SS and FF with the 27 ps and 8 ps uncertainty and 5% OCV,
+  nothing in the SDC loosened: **met** (sign-off `slack`, `corners`).
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit 61397be. It repairs release 1.0, whose third rebuild (r13) failed `clocks`,
+Release 1.0.1 is commit 61397be, the previous release. It repairs release 1.0, whose third rebuild (r13) failed `clocks`,
 and changes only the flow (commit 919eca6), documents and the record. The RTL, outline, pins, limits
 and testbench are those of release 1.0. The commits after 61397be change documents and `runs/` only.
 
@@ -98,10 +172,8 @@ in their `src` attributes, and the SPEF and GDS files only in their time stamps 
 
 `make views` builds the hand-off views into `build/views/`: the GDS, the LEF abstract, Liberty models
 at SS and FF, the routed netlist, the SPEF and the SDC. The views of r15 pass their read-back check,
-and the LEF is the same file as release 1.0's. The integration notes give how to place, connect, time
-and power the block, and their Known limits section gives what the views leave out. The known limits
-of the release are the open items above and the typical-only SRAM views behind every timing and power
-figure.
+and the LEF is the same file as release 1.0's. Release 1.0.1's figures are in the baseline column of
+the table under Release 1.1, and its open items in this README at commit 675337e.
 
 ## Release 1.0
 
@@ -151,7 +223,8 @@ Icarus, KLayout and Python 3. `make model` also needs rumur (Debian package `rum
 | `make model` | Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | flow stages to GDS; each is redone when the content of its inputs changes |
 | `make signoff` | the flow to GDS, then `signoff run signoff/tmu.toml` (every check), `make views` and `scripts/own_checks.sh` |
-| `make own-checks` | scan shift, four-state reset, hit latency to the second tags with the root clock-gate and reference-count checks, utilization and SLVT share, idle and full-load power, the views read back, on the final database |
+| `make own-checks` | scan shift, four-state reset, hit latency to the second tags with the root clock-gate and reference-count checks, utilization, SLVT share and cells by kind, idle and full-load power with the clock network and leakage, the views read back, `clk` latency at SS and FF by unit, root gate and macro against the Clock tree plan (`scripts/clock_latency.sh`), and the hold-buffer count (`scripts/hold_buffers.sh`), on the final database |
+| `make hold-report` | every hold buffer of the final database classed by the endpoint and startpoint of its worst FF hold path and by the root clock branches it bridges (about 0.75 s a buffer) |
 | `make views` | hand-off views in `build/views/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC), then read back against the database |
 
 Build results go to `build/`, which may be a link to a cache folder.
