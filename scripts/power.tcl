@@ -43,29 +43,17 @@ set ::clock_tree_built 1
 source [need POWER_SDC]
 
 # Parasitics
-# A SPEF is used when one is given, a routed database is extracted, and a
-# placed one gets placement estimates.
-set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
+# The flow's SPEF is required. An extraction in this session, without the
+# flow's layer and via resistances, gave clock arrivals about 100 ps early,
+# and the clock network carries a large share of the power.
+set spef [need POWER_SPEF]
+if {![file exists $spef]} {
+  power_fail "no SPEF $spef"
 }
-if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
-  read_spef $::env(POWER_SPEF)
-  set parasitics "SPEF $::env(POWER_SPEF)"
-} elseif {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  set parasitics "extracted from the routing"
-} else {
-  source [need POWER_RC]
-  estimate_parasitics -placement
-  set parasitics "estimated from the placement"
+if {[catch {read_spef $spef} result] || ![string is true -strict $result]} {
+  power_fail "SPEF $spef not read: $result"
 }
-puts "POWER parasitics $parasitics"
+puts "POWER parasitics SPEF $spef"
 
 # One window
 # Reading a dump replaces the activity of every pin that it names, and both

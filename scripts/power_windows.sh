@@ -1,10 +1,12 @@
 #!/bin/bash
 # Idle and full-load standard-cell power of a tmu database, from the workload
 # run of the top-level bench on its netlist.
-# Usage: scripts/power_windows.sh [DESIGN.odb]   (default: POWER_DESIGN, then the final database)
+# Usage: scripts/power_windows.sh [DESIGN.odb]   (default: POWER_DESIGN, then the final database;
+# the flow's SPEF beside it, or POWER_SPEF)
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 design=${1:-${POWER_DESIGN:-$root/build/flow/results/asap7/tmu/base/6_final.odb}}
+spef=${POWER_SPEF-${design%.odb}.spef}
 work=${POWER_WORK:-$root/build/gate/power}
 threads=${POWER_THREADS:-4}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
@@ -27,6 +29,9 @@ case "$design" in
   *.odb) test -f "$design" || fail "no database $design" ;;
   *) fail "$design is not a database (.odb)" ;;
 esac
+if [ -z "$spef" ] || [ ! -f "$spef" ]; then
+  fail "no SPEF ${spef:-given}"
+fi
 mkdir -p "$work"
 start=$SECONDS
 
@@ -84,7 +89,7 @@ python3 "$root/scripts/vcd_reals.py" "$work/idle.vcd" || fail "idle dump"
 # Power of both windows
 POWER_DB=$design \
 POWER_SDC=$root/constraints/tmu.sdc \
-POWER_RC=$root/flow/set_rc.tcl \
+POWER_SPEF=$spef \
 POWER_SCOPE=${POWER_SCOPE:-tmu_power_top/bench/dut} \
 POWER_LOAD_VCD=$work/load.vcd \
 POWER_IDLE_VCD=$work/idle.vcd \
