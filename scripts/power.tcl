@@ -55,6 +55,53 @@ if {[catch {read_spef $spef} result] || ![string is true -strict $result]} {
 }
 puts "POWER parasitics SPEF $spef"
 
+# Annotation
+# Drivers without a load (spare input bits, dummy clock loads, unused macro
+# outputs and tie outputs) have no parasitics in the SPEF and are left out.
+# Any other driver without parasitics means the SPEF is not this database's.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} \
+        $annotation -> unannotated listing partial]} {
+  power_fail "no parasitic annotation counts in\n$annotation"
+}
+set block [ord::get_db_block]
+set bare {}
+set spare 0
+foreach line [split [string trim $listing \n] \n] {
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  if {[string first / $name] < 0} {
+    set term [$block findBTerm $name]
+  } else {
+    set term [$block findITerm $name]
+  }
+  if {$term eq "NULL"} {
+    power_fail "unannotated driver $name not found in $database"
+  }
+  set net [$term getNet]
+  if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    lappend bare $name
+  } else {
+    incr spare
+  }
+}
+if {[llength $bare] + $spare != $unannotated} {
+  power_fail "$unannotated unannotated drivers reported, [expr {[llength $bare] + $spare}] listed"
+}
+if {[llength $bare] > 0 || $partial > 0} {
+  puts "POWER FAIL SPEF $spef does not match $database:\
+        [llength $bare] loaded drivers without parasitics, $partial with loads missing"
+  foreach name [lrange $bare 0 9] {
+    puts "POWER   $name"
+  }
+  exit 1
+}
+puts "POWER parasitics on every net with a load, $spare drivers without a load left out"
+
 # One window
 # Reading a dump replaces the activity of every pin that it names, and both
 # dumps name the same pins.
