@@ -1,5 +1,5 @@
 #!/bin/bash
-# Four-state reset simulation of tmu in Icarus. Usage: reset_sim.sh [plusarg...]
+# Four-state reset simulation of tmu in Icarus. Usage: reset_sim.sh [plusarg...]   (DESIGN_JSON names the design, default design.json)
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD:-$root/build/own/reset}
@@ -12,8 +12,9 @@ for tool in iverilog vvp; do
   command -v "$tool" > /dev/null || { echo "RESET FAIL $tool not found"; exit 1; }
 done
 test -f "$cells" || { echo "RESET FAIL no cell models at $cells"; exit 1; }
-sources=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
-  || { echo "RESET FAIL cannot read design.json"; exit 1; }
+design_json=${DESIGN_JSON:-design.json}
+sources=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design_json") \
+  || { echo "RESET FAIL cannot read $design_json"; exit 1; }
 
 # Icarus 13 cannot compile concurrent assertions (assert property), so -gsupported-assertions
 # leaves them out; the Verilator testbench runs them. Its "constant selects in always_*" notes

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Hit latency to the second cache's allocate stage. Usage: tag_latency.sh [plusarg...]
+# Hit latency to the second cache's allocate stage. Usage: tag_latency.sh [plusarg...]   (DESIGN_JSON names the design, default design.json)
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD:-$root/build/own/tag}
@@ -7,8 +7,9 @@ mkdir -p "$build"
 cd "$root"
 
 command -v verilator > /dev/null || { echo "TAG FAIL verilator not found"; exit 1; }
-sources=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
-  || { echo "TAG FAIL cannot read design.json"; exit 1; }
+design_json=${DESIGN_JSON:-design.json}
+sources=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design_json") \
+  || { echo "TAG FAIL cannot read $design_json"; exit 1; }
 
 # shellcheck disable=SC2086
 timeout 1200 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
