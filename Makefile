@@ -4,11 +4,12 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF_CONFIG := signoff/tmu.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test ci model sim unit signoff own-checks hold-report views clean image
+.PHONY: all test ci model sim unit signoff signoff-release signoff-fetches own-checks hold-report views clean image
 
 all: place
 
 include flow/flow.mk
+include eco/flow/fetches.mk
 
 # Continuous integration: function checks, flow through global placement,
 # constraints at placement, floorplan and scan targets
@@ -31,14 +32,27 @@ unit:
 	bash tests/unit/fetch2/run.sh
 	python3 model/test_tmu_model.py
 
-# Whole sign-off of the level: the flow to GDS, the sign-off command in every
-# check and mode, and the project's own checks. Both parts run, and a failure
-# of either fails the target.
-signoff: final
+# Whole sign-off of the level: release 1.1 and the line-fetch ECO of release
+# 1.2 on its final database, each through the flow to GDS, the sign-off
+# command in every check and mode, the hand-off views and the project's own
+# checks. The ECO's layout stages run while release 1.1 is checked. Every
+# part runs, and a failure of any fails the target.
+signoff: $(FLOW_STAMPS)/fetches_edit.done
+	$(MAKE) --no-print-directory -k -j2 signoff-release signoff-fetches
+
+signoff-release: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tmu $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) views || status=1; \
 	bash scripts/own_checks.sh || status=1; \
+	exit $$status
+
+SIGNOFF_ECO_CONFIG := signoff/tmu_eco.toml
+signoff-fetches: fetches-final
+	status=0; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tmu_eco $(SIGNOFF_ECO_ARGS) || status=1; \
+	$(MAKE) fetches-views || status=1; \
+	$(MAKE) fetches-own-checks || status=1; \
 	exit $$status
 
 # Hand-off views for chip integration, from the final database unless
