@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 8
 all: place
 
 include flow/flow.mk
+include eco/eco.mk
 include eco/flow/fetches.mk
 
 # Continuous integration: function checks, flow through global placement,

@@ -105,3 +105,26 @@ workload = "test=workload"
 [frozen]
 start = "build/flow/results/asap7/tmu/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# Frozen goals, from the patch estimate of about 230 cells (Lapua-TMU
+# specification, Release 1.2 layout ECO): new cells up to 1.3 times it, no
+# release cell removed or moved, and resizes up to about the number that the
+# release's own ECO passes made (85)
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 100
+
+[[goal]]
+figure = "nets_rerouted"
