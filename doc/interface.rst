@@ -324,6 +324,10 @@ Addresses are byte addresses and ``csr_addr[1:0]`` is ignored. An unmapped addre
 writes, and the access is performed and acknowledged at once. Bits not listed read 0. Reads have no
 side effects.
 
+The map is that of release 1.2. Release 1.1 has the same registers except ``FETCHES``, which release
+1.2 adds. In release 1.1, ``ID`` reads 0x544D_5501 and 0x008 is unmapped, so it reads 0. In release 1.2,
+``ID`` reads 0x544D_5502.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 16 10 16 48
@@ -336,13 +340,18 @@ side effects.
    * - 0x000
      - ``ID``
      - RO
-     - 0x544D_5501
-     - block identifier
+     - 0x544D_5502
+     - block identifier, revision in bits 7:0
    * - 0x004
      - ``STATUS``
      - see fields
      - 0
      - sequence error, quads in flight
+   * - 0x008
+     - ``FETCHES``
+     - see fields
+     - 0
+     - line requests of each cache on the L2 port
    * - 0x010
      - ``BUMP_BASE``
      - RW
@@ -392,6 +401,39 @@ side effects.
    * - 13:8
      - ``quads_in_flight``
      - read only, 0 to 32
+
+.. list-table:: FETCHES (release 1.2)
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - bits
+     - field
+     - behaviour
+   * - 15:0
+     - ``bump_fetches``
+     - line requests of the first cache (bump map), held at 0xFFFF
+   * - 31:16
+     - ``env_fetches``
+     - line requests of the second cache (environment map), held at 0xFFFF
+
+A field counts the line requests of its cache that transfer on the L2 port, that is, at a rising edge
+of ``clk`` with ``l2_req_valid`` and ``l2_req_ready`` both high. Each request counts once, and a field
+that has reached 0xFFFF stays there. A write of any value to ``FETCHES`` clears both fields. It is
+performed at once like a write to ``STATUS``, so it does not wait for a drain or hold the admission of
+quads. ``rst_n`` clears both fields and ``rst_csr_n`` alone leaves them.
+
+The cycle in which the block performs an access cannot be seen at the ports, so what a read or a clear
+sees of the L2 traffic is given as bounds:
+
+* A request that transfers before ``csr_req`` rises is seen by a read and removed by a clear.
+* A request that transfers after ``csr_ack`` rises is not seen by that read and is counted after that
+  clear.
+* A request that transfers in between may go either way, but it is never lost and never counted twice.
+
+So a read made while the L2 port is quiet returns exactly the requests made since the last clear or
+core reset, provided the port was also quiet during that clear. For example, a driver that clears
+``FETCHES``, runs a frame and reads the register after the last quad has left gets every line request
+of that frame.
 
 .. list-table:: BUMP_FORMAT and ENV_FORMAT
    :header-rows: 1
@@ -460,6 +502,20 @@ Where requests meet
      - The error is set. A clear never hides an error detected after the clear was performed.
    * - ``STATUS`` read against admission or retirement of a quad
      - Either count may be returned, so the order is free.
+   * - ``FETCHES`` clear against an L2 request transfer
+     - A request that transfers before ``csr_req`` rises is removed, and one that transfers after
+       ``csr_ack`` rises is counted after the clear. For one in between the order is free. Every
+       request is either removed or counted after the clear, so none is lost.
+   * - ``FETCHES`` read against an L2 request transfer
+     - A request that transfers before ``csr_req`` rises is in the value read, and one that transfers
+       after ``csr_ack`` rises is not. For one in between the order is free. A request that the read
+       misses is seen by the next read unless a clear comes first.
+   * - ``FETCHES`` clear against a field held at 0xFFFF
+     - The clear wins, and the field counts again from 0 with the bounds above.
+   * - ``rst_n`` during a ``FETCHES`` clear
+     - The reset clears both fields. The clear itself is performed before the reset or after it, as for
+       any register access. Performed after it, the clear meets the requests made since the reset with
+       the bounds above.
    * - ``rst_csr_n`` during a pending write
      - A write not yet performed is cancelled and the register keeps its value. A write already
        performed stays. Its ``csr_ack`` rises only if the acknowledge reaches the register-port side
@@ -525,13 +581,14 @@ Core reset alone (``rst_n``):
 * Every outstanding L2 request is dropped. The L2 side is reset with the unit and returns nothing for a
   request made before the reset.
 * Both caches are invalidated and the registers return to their reset values, except the read-data
-  register behind ``csr_rdata``.
+  register behind ``csr_rdata``. This clears both fields of ``FETCHES``. An L2 request that transfers
+  in the three edges before the unit reset registers are set is not counted.
 * The register-port side is not reset. Accesses behave as in `Where requests meet`_.
 
 Register-port reset alone (``rst_csr_n``):
 
 * Only the ``clk_csr`` side of the crossing is reset. Quads, caches and registers are untouched and
-  traffic goes on.
+  traffic goes on. The ``FETCHES`` fields keep counting.
 * ``csr_ack`` is low from the ``clk_csr`` cycle after that side's reset register is set until the side
   leaves reset. A ``csr_ack`` that rises at one of the three edges before then completes its access
   normally, and that access was performed. A pending access is otherwise cancelled or left

@@ -875,6 +875,73 @@ that pixel, and copies three deep would not. A unit further down the pipeline ha
 own distance from ``tmu_addr1``.
 
 
+Line-fetch counters (release 1.2)
+=================================
+
+Release 1.2 adds the ``FETCHES`` register, which counts the L2 line requests of each cache so that
+drivers can see how often the bump map and the environment map go to the L2. Its behaviour at the ports
+is given in the Lapua-TMU interface (Register map, and Where requests meet). Release 1.2 is an ECO on
+release 1.1's routed database. Its RTL is release 1.1's with the patch in ``eco/`` applied, and every
+other unit is unchanged.
+
+The change has two stages. In ``tmu_l2`` two event flops, ``bump_fetch`` and ``env_fetch``, load at
+every edge whether a request of their cache transfers on the port at that edge. The cache is told by
+``last_c2``, which holds the grant of the request on the port for as long as ``l2_req_valid`` is high.
+In ``tmu_csr_core`` each event feeds a 16-bit counter (``bump_fetches``, ``env_fetches``) that adds
+one per event and stops at 0xFFFF. A performed write to ``FETCHES`` is the clear. It loads each counter
+with its event bit rather than 0, so an event at the clear's edge is counted after the clear. A read
+loads the read-data register with ``{env_fetches, bump_fetches}`` as they stand before its edge.
+
+So a transfer at edge T sets its event flop at T, and the counter adds it at T + 1. For an access
+performed at edge P, a transfer is handled as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - transfer at edge
+     - read performed at P
+     - clear performed at P
+   * - P - 2 or earlier
+     - in the value read
+     - removed
+   * - P - 1
+     - not in the value read, seen by the next read
+     - counted after the clear (the field is 1 after P)
+   * - P or later
+     - not in the value read
+     - counted after the clear
+
+A field at 0xFFFF ignores further events, and a clear at P loads the event bit as from any other value.
+The perform edge comes at least three ``clk`` edges after ``csr_req`` rises (two synchronizer stages
+and the latch cycle), and ``csr_ack`` rises at least two ``clk_csr`` edges after it (the acknowledge
+synchronizer). A transfer before ``csr_req`` rises is therefore at P - 3 or earlier, and one after
+``csr_ack`` rises at P + 1 or later, which gives the bounds of the interface.
+
+The event flops and the counters are on the ungated ``clk`` branch, like the sticky sequence error.
+Transfers come unannounced, and neither gated branch near them runs at every transfer edge. The
+register file's root gate opens only for an access, and synthesis puts the L2 request register behind
+a leaf gate that is closed at every transfer edge, because ``l2_req_valid`` falls there. A counter on
+the register file's branch would lose every request made between two accesses, and an event flop
+behind a gate that is closed at the transfer edge would miss the request, or hold a 1 that the counter
+adds again at every edge. The counters load only on an event, a clear or a reset, so synthesis may
+still give them a leaf gate with that enable. The event flops load at every edge.
+
+The core reset clears the event flops through the L2 unit's reset flop and the counters through the
+register file's. Both are set at the same edge, so a transfer in the edges before that is cleared with
+the rest of the traffic before the reset. The register-port reset does not reach either.
+
+The register file's unit testbench drives the event inputs of ``tmu_csr`` directly. It runs both fields
+to 0xFFFF and past it, clears them from there, puts events at the perform edge of a clear and of a
+read, and checks every read of ``FETCHES`` against the events driven before its perform edge, also
+under events at random edges and across both resets. The L2 unit's testbench checks that each event
+follows its transfer by one edge and names the right cache. The top-level testbench sorts every
+transfer on the L2 port to a cache by its line address against the case's textures, checks every read
+of ``FETCHES`` against the bounds of the interface, and checks exact counts where the port was quiet.
+One of those comes after 352 requests with no register access at all, which is the case that a counter
+on a gated branch fails.
+
+
 Resets
 ======
 
@@ -938,6 +1005,8 @@ Work that arrives unannounced has no cycle of warning, so these stay on the unga
   stages, the row stage of each filter, the ``tmu_fetch1`` skid and allocating stage, the
   ``tmu_fetch2`` input buffer and allocate stage), because the root gate opens only in the cycle after
   the beat is offered
+* the sticky sequence error and, from release 1.2, the line-fetch event flops in ``tmu_l2`` and the
+  line-fetch counters in ``tmu_csr_core`` (see `Line-fetch counters (release 1.2)`_)
 * every synchronizer, in both clock domains
 * every per-unit reset flop and root-gate enable flop
 * the ``clk_csr`` side of the crossing, which is not gated at all
