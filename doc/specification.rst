@@ -1603,6 +1603,93 @@ as many placed. The synthesized count is 0.78 times the planned 96,000, inside t
 and the outline grew with the count because utilization is held at 53%.
 
 
+Release 1.2 layout ECO
+======================
+
+Release 1.2 adds the line-fetch counters as an ECO on release 1.1's final database, as make builds it
+from the committed files. Release 1.1's RTL, testbench, scripts and limits stay as they are, so make
+still rebuilds that database. The RTL and test change is a patch in ``eco/`` that make applies to a
+copy in ``build/eco/src``. The copy is synthesized again by the flow's own synthesis, but only to give
+equivalence its reference netlist. The layout takes nothing from that netlist except the register
+names.
+
+Added logic
+-----------
+
+The added logic is written once more in ``eco/flow/fetches_logic.v``, in terms of release 1.1's
+signals as the netlist has them: every release flop is an ``SDFHx1`` with only a ``QN`` output, so the
+inputs are those inverted outputs, and the outputs are the new D inputs of the 32 read-data flops.
+Yosys maps it at SS with the flow's cell restrictions, in LVT and RVT, and the flops go in as
+``SDFHx1_ASAP7_75t_L`` under the patched RTL's register names (``u_l2.bump_fetch``,
+``u_csr.u_core.bump_fetches[0]`` and so on). A read selector sits in front of each read-data D pin,
+and the release's read decode is left in place, so no release cell is removed. The selector also
+gives ``ID`` its new revision, 0x02, in bits 1:0. One buffer keeps the 32 counter resets off the
+release's reset net.
+
+.. list-table:: Patch size (run r21)
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - item
+     - cells
+     - note
+   * - event flops
+     - 2
+     - at the L2 request register
+   * - counter flops
+     - 32
+     - between the register file and the read-data register
+   * - counter, clear and select logic
+     - 188
+     - incrementers, saturation, clear and reset terms, 32 selectors, one reset copy
+   * - leaf clock buffers
+     - 2
+     - ``BUFx16f``, one per group
+   * - buffers from repair of the new nets
+     - 6
+     - on the counters' clear net, which has 62 loads
+   * - estimate of the patch
+     - 230
+     - of them 34 flops, about 31 um2 (0.3% of the standard-cell area)
+
+The frozen goals follow from this estimate: at most 300 cells added (1.3 times the estimate, within
+the review's bound of twice it), none removed or moved, and the resizes and rerouted nets given below
+from what the ECO passes and the router did in run r21.
+
+Placement, clock and scan
+-------------------------
+
+Each new cell starts at its group's place (the L2 request register for the two event flops, the
+centre of the read-data flops for the rest) and is then moved twenty times to the mean of the pins
+it connects to, with release pins fixed. It then takes the nearest run of filler and decap cells in a
+row that is wide enough. Only the fill under it is removed, and the slivers beside it are filled again
+after routing. No release cell moves. In the trial on run r19's database 307 fill cells made room,
+and no cell landed more than 10.0 um from its target.
+
+Each group has its own leaf buffer on the ungated register tree, of the leaves' type and fed by the
+net that feeds the nearest ungated leaf buffer, so that the new flops are clocked about with the other
+ungated flops. Release 1.1's clock-pin check at TT runs again over the whole tree afterwards.
+
+The new flops join the scan chain at the nearest flop on the ungated core clock, in order of distance
+from its scan input, and take that flop's scan-enable net. The two event flops join chain 4 at
+``u_l2.rsp_beat`` and the 32 counters chain 3 at a ``u_bump`` skid select, so chain 4 has 1,569 flops
+and chain 3 has 1,599. Each added flop inverts, as every ``SDFHx1`` does, and the scan-shift check
+traces the polarity from the netlist.
+
+Routing and closing
+-------------------
+
+Every net whose pins change is routed again from new guides: the taps of release signals, the old
+read-decode nets, the leaf feeds, two scan-enable nets and two chain links (61 release nets in the
+trial), with the 191 new nets. As in the leaf-clock split, kept clock wires lose their
+double-spacing rule while the router works. A pin that the router finds without an access point gets
+its net routed again, and nets named in markers left after routing are routed again, three rounds at
+most, before the stage fails. Then the release's closing passes run again over the whole design,
+since rerouting moves neighbouring wires: the register clock pins at TT (with the arrival shift of
+every pin against release 1.1), the port registers at SS and FF, and the setup, hold and check swaps.
+Fill, GDS and the hand-off views come from the result.
+
+
 Verification
 ============
 

@@ -11,7 +11,7 @@ FETCHES_SRC := $(FLOW_ROOT)/build/eco/src
 FETCHES_ORFS = $(ORFS) FLOW_VARIANT=fetches
 FETCHES_ORFS_ROUTE = $(ORFS_THREADS)$(FLOW_ROUTE_THREADS) FLOW_VARIANT=fetches
 
-FLOW_FETCHES_SYNTH_INPUTS := $(FLOW_SYNTH_INPUTS) $(sort $(wildcard $(FLOW_ROOT)/eco/*.patch))
+FLOW_FETCHES_SYNTH_INPUTS := $(FLOW_SYNTH_INPUTS) $(FLOW_ROOT)/eco/rtl.patch
 FLOW_FETCHES_EDIT_INPUTS := $(addprefix $(FLOW_ROOT)/eco/flow/,fetches_logic.v fetches_synth.tcl fetches_cells.py fetches_edit.tcl)
 FLOW_FETCHES_ECO_INPUTS := $(FLOW_ECO_INPUTS)
 FLOW_FETCHES_FINAL_INPUTS :=
