@@ -941,6 +941,34 @@ of ``FETCHES`` against the bounds of the interface, and checks exact counts wher
 One of those comes after 352 requests with no register access at all, which is the case that a counter
 on a gated branch fails.
 
+On the patched sources, ``signoff run signoff/tmu_eco.toml --only design,bench,coverage,mutants`` gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - check
+     - result
+     - bar
+   * - bench
+     - all 12 runs pass, 11.0 s of simulation
+     - every run passes, 40 s
+   * - coverage, lines
+     - 99.9% (1,353 of 1,355)
+     - 90%
+   * - coverage, branches
+     - 98.7% (545 of 552)
+     - 90%
+   * - mutants, all modules
+     - 29 of 30 caught
+     - 26 of 30
+   * - mutants, control logic
+     - 19 of 20 caught
+     - 14 of 20
+
+No mutant was drawn in the new logic, and every line and branch of it is reached. The two survivors
+are the root-gate enable terms that release 1.1's run also left (see `Verification`_).
+
 
 Resets
 ======
