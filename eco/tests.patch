@@ -9,7 +9,7 @@
      assert unit.read(0x014) == 0x022
      assert unit.read(0x030) == 0x1000 and unit.read(0x034) == 0x1000_0000
      unit.write(0x014, 0x3FF)
-@@ -188,6 +188,36 @@
+@@ -188,6 +188,39 @@
      assert unit.read(0x004) == 0
  
  
@@ -28,6 +28,9 @@
 +    assert unit.read(0x008) == 0xFFFF_0003
 +    unit.line_fetch(env=False)
 +    assert unit.read(0x008) == 0xFFFF_0004
++    for _ in range(0x1_0000):
++        unit.line_fetch(env=False)
++    assert unit.read(0x008) == 0xFFFF_FFFF
 +
 +    # a write of any value clears both fields
 +    unit.write(0x008, 0)
@@ -127,12 +130,12 @@
    real period = 0.889;
    real csr_phase = 1.3;
    int unsigned random_state = 32'h2545_F491;
-@@ -670,6 +672,147 @@
+@@ -670,6 +672,151 @@
      csr_previous_rdata = csr_rdata;
    end
  
 +  // line fetches: each L2 transfer with its edge, sorted to a cache by its line address against the
-+  // textures of the case; a line inside both caches' textures, or neither, may belong to either
++  // textures of the case. A line inside textures of both caches, or of neither, may belong to either.
 +
 +  typedef struct {
 +    real at;
@@ -252,11 +255,15 @@
 +    field[0] = int'(data[15:0]);
 +    field[1] = int'(data[31:16]);
 +    for (int cache = 0; cache < 2; cache++) begin
++      string name;
++      name = "bump";
++      if (cache == 1)
++        name = "env";
 +      low[cache] = low[cache] < 0 ? 0 : low[cache] > FETCH_LIMIT ? FETCH_LIMIT : low[cache];
 +      high[cache] = high[cache] > FETCH_LIMIT ? FETCH_LIMIT : high[cache];
 +      if (field[cache] < low[cache] || field[cache] > high[cache])
-+        report($sformatf("FETCHES %s: %s fetches %0d, expected %0d to %0d", what, cache == 0 ? "bump" : "env",
-+                         field[cache], low[cache], high[cache]));
++        report($sformatf("FETCHES %s: %s fetches %0d, expected %0d to %0d", what, name, field[cache],
++                         low[cache], high[cache]));
 +    end
 +    if (total_low < 0)
 +      total_low = 0;
@@ -275,7 +282,7 @@
    // register shadow
  
    logic [31:0] shadow [7];
-@@ -710,6 +853,10 @@
+@@ -710,6 +857,10 @@
      mask = '1;
      if ((address & 16'hFFFC) == ADDRESS_ID)
        return ID_VALUE;
@@ -286,7 +293,7 @@
      if ((address & 16'hFFFC) == ADDRESS_STATUS) begin
        if (status_in_flight < 0 || before_reset)
          mask = 32'h1;
-@@ -733,6 +880,15 @@
+@@ -733,6 +884,15 @@
      logic [31:0] mask;
      before_reset = !csr_edge_rst_n || core_resets != csr_edge_core_resets;
      index = register_index(address);
@@ -302,7 +309,7 @@
      if (write) begin
        if (before_reset)
          return;
-@@ -777,6 +933,7 @@
+@@ -777,6 +937,7 @@
      csr_addr = address;
      csr_wdata = value;
      csr_req = 1'b1;
@@ -310,7 +317,7 @@
      csr_active = 1;
      csr_active_write = write;
      if (!write)
-@@ -792,11 +949,16 @@
+@@ -792,11 +953,16 @@
        if (csr_resets != epoch) begin
          csr_active = 0;
          csr_active_write = 0;
@@ -327,7 +334,7 @@
          if (!write) begin
            read_data_known = 1;
            read_data_may_change = 0;
-@@ -1088,6 +1250,51 @@
+@@ -1088,6 +1254,51 @@
      csr_transfer(0, address, '0, data, done, 0, 1, 1, what);
    endtask
  
@@ -379,7 +386,7 @@
    // A quad offered from the first cycle after a core reset ends.
    task automatic core_reset_with_quad(int segment, int index, int cycles = 16);
      core_reset_begin();
-@@ -1235,6 +1442,7 @@
+@@ -1235,6 +1446,7 @@
          push_quad(previous, last, 0, -1, 0, 0, 0, position - 1);
        else
          push_quad(previous, last);
@@ -387,7 +394,7 @@
        wait_input_idle();
        background_start(1, index, REGISTER_ADDRESS[index], segment_register(following, index));
        wait_cycles(40);
-@@ -1246,8 +1454,10 @@
+@@ -1246,8 +1458,10 @@
        background_wait();
        if (write_ack_cycle > pushed && beats_left_at_write_ack == 0)
          report("state write acknowledged only after every following quad was taken");
@@ -398,7 +405,7 @@
      end
  
      // running stream with every fetch hitting, the write issued anywhere in it
-@@ -1268,6 +1478,7 @@
+@@ -1268,6 +1482,7 @@
            push_quad(previous, quad, 0, following);
        wait_cycles(random_range(10, 90));
        write_register(index, segment_register(following, index));
@@ -406,7 +413,7 @@
  
        // Admission stops while the write waits, so the rest of the stream must still be there.
        if (beats_left_at_write_ack == 0)
-@@ -1438,6 +1649,7 @@
+@@ -1438,6 +1653,7 @@
          end
        join
        wait_idle();
@@ -414,7 +421,7 @@
        resync_registers(1);
        apply_state(traffic);
      end
-@@ -1466,6 +1678,7 @@
+@@ -1466,6 +1682,7 @@
        csr_reset_then_read(REGISTER_ADDRESS[(round + 3) % 7]);
        background_wait();
        wait_idle();
@@ -422,7 +429,7 @@
      end
  
      // both together
-@@ -1505,6 +1718,21 @@
+@@ -1505,6 +1722,21 @@
        apply_state(traffic);
      end
  
@@ -444,7 +451,7 @@
      // register-port reset, and both resets, in each clk_csr cycle of a register transfer
      for (int offset = 0; offset < 24; offset++) begin
        bit write;
-@@ -1644,6 +1872,9 @@
+@@ -1644,6 +1876,9 @@
      int hits;
      int parked;
      int accepted;
@@ -454,7 +461,7 @@
      hits = find_segment("hits");
      parked = find_segment("parked");
  
-@@ -1686,14 +1917,63 @@
+@@ -1686,14 +1921,63 @@
  
      // every pixel misses in both caches, output stopped for long stretches
      set_traffic(0, 2, 90, 60, 120, 40, 10);
@@ -519,7 +526,7 @@
                                     16'h0FC, 16'h100, 16'h410, 16'h1010, 16'h8030, 16'hFFFC};
      logic [31:0] patterns [5] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h1234_5678};
      logic [31:0] formats [6] = '{32'h0000_0000, 32'h0000_00F1, 32'h0000_03CC, 32'h0000_01A0, 32'hFFFF_FCBB,
-@@ -1702,6 +1982,11 @@
+@@ -1702,6 +1986,11 @@
      set_traffic(0, 0, 100, 5, 20, 100, 0);
      resync_registers(1);
  
@@ -531,7 +538,7 @@
      // read-only and unmapped
      csr_write(ADDRESS_ID, 32'h0);
      csr_read_expect(ADDRESS_ID, ID_VALUE, "(ID after a write)");
-@@ -1762,6 +2047,19 @@
+@@ -1762,6 +2051,19 @@
      run_segment("reset");
      run_segment("clamped_sizes");
      resync_registers(1);
@@ -551,7 +558,7 @@
    endtask
  
    initial begin
-@@ -1779,6 +2077,7 @@
+@@ -1779,6 +2081,7 @@
      l2.reset_grace = CORE_GRACE;
      l2.drive_delay = DRIVE;
      load_cases();
@@ -559,7 +566,7 @@
      power_on();
      case (test_name)
        "workload": test_workload();
-@@ -1801,6 +2100,8 @@
+@@ -1801,6 +2104,8 @@
      if (pixels_in != pixels_out + 0 && core_resets == 0)
        report($sformatf("%0d pixels in, %0d out", pixels_in, pixels_out));
      $display("FIGURE cycles %0d", cycle);
