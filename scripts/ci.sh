@@ -1,7 +1,8 @@
 #!/bin/bash
-# Function checks, the reset and latency simulations, the flow through global
-# placement, constraints and taps on the placed database, and the floorplan
-# and scan targets. Each step is counted; the last line gives the totals.
+# Function checks, the reset and latency simulations, the release 1.2 patch's
+# benches, the flow through global placement, constraints and taps on the
+# placed database, and the floorplan and scan targets. Each step is counted;
+# the last line gives the totals.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -31,6 +32,11 @@ signoff_step() {
   test "${PIPESTATUS[0]}" -eq 0 && grep -q "^SIGNOFF PARTIAL" "$log" && ! grep -q "^FAIL\|^ERROR" "$log"
 }
 
+# Release 1.2: the top-level bench on a fresh patched copy
+eco_bench() {
+  make eco-src && signoff_step build/ci/eco.log signoff/tmu_eco.toml --only design,bench --out build/signoff/ci-eco -j 8
+}
+
 mkdir -p build/ci
 placed=build/flow/results/asap7/tmu/base/3_3_place_gp.odb
 
@@ -40,6 +46,10 @@ step "four-state reset simulation" \
   bash scripts/reset_sim.sh
 step "hit latency to the second tags" \
   bash scripts/tag_latency.sh
+step "release 1.2: bench on the patched RTL" \
+  eco_bench
+step "release 1.2: unit benches on the patched RTL" \
+  make eco-unit
 step "flow through global placement" \
   make gplace FLOW_THREADS=8
 step "constraints and taps on the placed database" \
