@@ -40,22 +40,30 @@ eco_bench() {
 mkdir -p build/ci
 placed=build/flow/results/asap7/tmu/base/3_3_place_gp.odb
 
+# The release 1.2 benches run beside the other steps, since their simulator
+# build alone takes about five minutes; they are counted at the end.
+( eco_bench > build/ci/eco_bench.out 2>&1; echo $? > build/ci/eco_bench.status ) &
+eco_pid=$!
+
 step "function: lock, design, bench, coverage, mutants" \
   signoff_step build/ci/function.log signoff/tmu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
 step "four-state reset simulation" \
   bash scripts/reset_sim.sh
 step "hit latency to the second tags" \
   bash scripts/tag_latency.sh
-step "release 1.2: bench on the patched RTL" \
-  eco_bench
-step "release 1.2: unit benches on the patched RTL" \
-  make eco-unit
 step "flow through global placement" \
   make gplace FLOW_THREADS=8
 step "constraints and taps on the placed database" \
   signoff_step build/ci/early.log signoff/tmu.toml --early "$placed" -j 8
 step "floorplan and scan targets" \
   make floorplan-check FLOORPLAN_CHECK_DB="$placed"
+
+wait $eco_pid
+cat build/ci/eco_bench.out
+step "release 1.2: bench on the patched RTL" \
+  test "$(cat build/ci/eco_bench.status 2> /dev/null)" = 0
+step "release 1.2: unit benches on the patched RTL" \
+  make eco-unit
 
 echo
 for name in "${failures[@]}"; do
