@@ -27,6 +27,10 @@ cases that AR-4 and AR-5 name. The status gives the outcome of the last run of e
 run named below passed on the current RTL in one sign-off run of the bench, coverage and mutants
 checks, whose results are in the specification (Verification).
 
+Release 1.2, the line-fetch counters made as an ECO on release 1.1's routed database, was reviewed in
+the same way before its work began. ER-1 to ER-5 give its cases. Its tests are runs of the patched copy
+of the testbench (``make eco-sim``) and of the patched unit benches (``make eco-unit``), both in CI.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 30 24 20 12
@@ -300,3 +304,62 @@ checks, whose results are in the specification (Verification).
      - placement of runs r08 and r09, allocate-state setup slack at placement
      - open: no region is applied. The allocate state's worst setup slack at placement is +78.6 ps in
        run r08 without one, so the distance costs no timing there
+   * - ER-1
+     - high
+     - New counter and event flops hung on a branch near them: the register file's root gate opens
+       only during an access, and the L2 request register's leaf gate is closed at every transfer
+       edge, so 100 transfers between accesses read back as 0 to 11. A re-register stage on a gated
+       branch can also hold a 1 while its gate is closed, and an ungated counter then adds one every
+       cycle.
+     - The event flops and counters are on the ungated ``clk`` branch (Line-fetch counters in the
+       specification, which lists them with the other ungated logic). The ECO gives each group a new
+       leaf buffer on the ungated register tree, fed like the nearest ungated leaf.
+     - ``+test=misses_backpressure`` on the patched copy: 352 misses with no register access, then an
+       exact read with the L2 port quiet; equivalence of the ECO database against the resynthesized
+       patched RTL; the idle-power check on the ECO database
+     - covered: the run passes, and a scratch copy with the counters on the register file's gated
+       clock read 0 for 176 transfers of each cache. Equivalence passed in run r21 (11,233 registers)
+       and in run r22. Idle power: TODO_R22
+   * - ER-2
+     - high
+     - Release 1.1 closes at +3.7 ps setup, +4.3 ps hold, 10.59 ps of port-window spare and 55.0 ps of
+       clock slew. The incremental route of two long event nets and a clock leaf moves neighbouring
+       wires, and an untouched path that loses 4 ps fails, which a repair of the touched nets alone
+       may not see.
+     - After the ECO route the release's own closing passes run again over the whole design: the
+       register clock pins at TT (with the shift of every pin against release 1.1), the port registers
+       at SS and FF, and the setup, hold and check swaps. Resizes are counted in the frozen goals, and
+       the rerouted nets are recorded from what the router did.
+     - the ECO's sign-off run in run r22 (slack, corners, clocks) and the flow's checks on the ECO
+       database
+     - TODO_R22
+   * - ER-3
+     - medium
+     - "Every count exact" cannot be checked at the ports: a read's perform edge lies somewhere in a
+       window of about 22 ``clk`` cycles, in which up to 11 requests can transfer.
+     - The interface states bounds: transfers before ``csr_req`` rises are seen, after ``csr_ack``
+       rises are not, in between either way, and counts are exact with the L2 port quiet. The
+       specification gives the outcome at the perform edge.
+     - ``+test=registers``, ``+test=csr_during_traffic``, ``+test=misses_backpressure`` and
+       ``+test=resets`` on the patched copy (bounds during traffic, exact while quiet); the
+       perform-edge cases of the register file's unit bench
+     - covered: all runs and the unit bench pass
+   * - ER-4
+     - medium
+     - Saturation needs 65,535 requests of one cache, at least 262,000 cycles, against twelve
+       top-level runs that are all in use and 40 s for all runs together.
+     - Saturation, the hold at 0xFFFF, a clear from saturation and the perform-edge cases are in the
+       register file's unit bench, which drives the event inputs. The top-level bench extends its
+       existing runs.
+     - ``tb_csr`` of ``make eco-unit``, in CI
+     - covered: the bench passes, and fails with the saturation taken out (the field wrapped to
+       0x03E7) or with the event at a clear's edge dropped (0000 for 0001)
+   * - ER-5
+     - medium
+     - A patch built by copying the changed registers' fan-in from a new synthesis replaces the read
+       decode of all 32 ``read_data`` bits, and each deleted start cell fails ``keep = placement``.
+     - The added logic is mapped on its own and adds a selector in front of each read-data D pin,
+       with the release's read decode left in place. Only fill cells make room, and the frozen check
+       leaves fill out.
+     - the ECO's ``frozen`` check, with the goal of no cell removed
+     - covered: cells_removed 0 in runs r21 and r22 (TODO_R22)
