@@ -36,9 +36,10 @@ unit:
 # Whole sign-off of the level: release 1.1 and the line-fetch ECO of release
 # 1.2 on its final database, each through the flow to GDS, the sign-off
 # command in every check and mode, the hand-off views and the project's own
-# checks. The ECO's layout stages run while release 1.1 is checked. Every
-# part runs, and a failure of any fails the target.
-signoff: $(FLOW_STAMPS)/fetches_edit.done
+# checks. The ECO's layout stages run while release 1.1 is checked, and a
+# failure of the ECO does not stop release 1.1's checks. Every part runs,
+# and a failure of any fails the target.
+signoff:
 	$(MAKE) --no-print-directory -k -j2 signoff-release signoff-fetches
 
 signoff-release: final

@@ -595,8 +595,18 @@ foreach net [$block getNets] {
 
 # Detailed route
 # A pin of an untouched net that the router finds without an access point
-# (DRT-1231) gets its net routed again as well.
+# (DRT-1231) gets its net routed again as well. The router stops there and
+# keeps the wires it has made so far. In run r22 the next call began with
+# 720 markers that none of its iterations changed, which fits those wires
+# being taken as routed. So every net of the edit loses its wires again
+# before the next call.
 set drc_report $::env(REPORTS_DIR)/7_1_fetches_drc.rpt
+set ::route_nets [lsort [dict keys $changed_names]]
+foreach net [$block getNets] {
+  if {[string match eco_fetch* [$net getName]]} {
+    lappend ::route_nets [$net getName]
+  }
+}
 proc route {drc_report} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
@@ -621,7 +631,13 @@ proc route {drc_report} {
       }
       set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
       utl::info FLW 1018 "attempt $attempt: $pin has no access point, net [$net getName] routed again"
-      if {[$net getWire] ne "NULL"} {
+      if {[$net getName] ni $::route_nets} {
+        lappend ::route_nets [$net getName]
+      }
+    }
+    foreach name $::route_nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
@@ -643,6 +659,9 @@ for {set round 1} {[detailed_route_num_drvs] > 0 && $round <= 3} {incr round} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+    }
+    if {$name ni $::route_nets} {
+      lappend ::route_nets $name
     }
     incr again
   }

@@ -104,6 +104,7 @@ step and ECO stage, the own checks and the documents:
 | r18 | `make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` on a clean checkout of 4b2e830 | stopped in the ECO stage: the one leaf-clock split left five routing markers (FLW-0973) |
 | r19 | `make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` on a clean checkout of 688f1ef, brought to 219c1b1 before its ECO stage (only the ECO's scripts and a run record changed) | SIGNOFF PASS (28 passed); views check and own checks pass |
 | r19 | the record committed (58a2539), then `signoff run signoff/tmu.toml --release` on r19's database | SIGNOFF PASS with the release bars (29 passed, record 22 of 22 items) |
+| r20 | `make signoff SIGNOFF_JOBS=12` on a clean checkout of df15736 (release 1.1's flow inputs; later commits change documents and the latency check only), nothing changed while it ran | SIGNOFF PASS (29 passed, record 22 of 22 items); views check and own checks pass. Routed and final databases byte-equal to r19's, the GDS equal by layout comparison (run record r20) |
 
 Release 1.1 against the baseline (release 1.0.1, run r15). Latency is the propagated `clk` arrival
 without the SDC's derates on the routed parasitics (`scripts/clock_latency.sh`); sign-off's mean
@@ -202,8 +203,9 @@ can therefore fail sign-off, and release 1.0.1 replaces it.
 | `protocol/` | Murphi models of the cache protocol (`make model`) |
 | `constraints/` | SDC for both modes |
 | `flow/` | OpenROAD-flow-scripts configuration and hook scripts |
+| `eco/` | release 1.2: the RTL and test patch on release 1.1's sources (`rtl.patch`, `tests.patch`, applied to a copy in `build/eco/src`), and the layout ECO (`eco/flow/`) |
 | `scripts/` | CI script and the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configurations (`tmu.toml` for release 1.1, `tmu_eco.toml` for the release 1.2 ECO), locked limits, pending list |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | table of implementation runs and a record of each run that decided something |
 
@@ -211,18 +213,20 @@ can therefore fail sign-off, and release 1.0.1 replaces it.
 
 The project needs the installed `signoff` command (the sign-off: only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with the asap7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
-Icarus, KLayout and Python 3. `make model` also needs rumur (Debian package `rumur`).
+Icarus, KLayout, Python 3 and `patch`. `make model` also needs rumur (Debian package `rumur`).
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: lock, design, bench, coverage and mutants; the four-state reset and hit-latency simulations; the flow through global placement; constraints and taps on the placed database; floorplan and scan targets |
+| `make test` | the CI test: lock, design, bench, coverage and mutants; the four-state reset and hit-latency simulations; the release 1.2 patch's top-level bench and unit benches; the flow through global placement; constraints and taps on the placed database; floorplan and scan targets |
 | `make sim` | every bench run on the RTL |
 | `make unit` | unit benches and the model's own tests |
 | `make model` | Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | flow stages to GDS; each is redone when the content of its inputs changes |
-| `make signoff` | the flow to GDS, then `signoff run signoff/tmu.toml` (every check), `make views` and `scripts/own_checks.sh` |
+| `make signoff` | release 1.1's flow to GDS, then the release 1.2 ECO on its final database; `signoff run` of `signoff/tmu.toml` and of `signoff/tmu_eco.toml` (every check), the views and the own checks of both databases (`SIGNOFF_ARGS` and `SIGNOFF_ECO_ARGS` pass options to each sign-off run) |
+| `make eco-src`, `make eco-sim`, `make eco-unit` | the patched copy of the sources; its top-level bench; its unit benches and model tests |
+| `make fetches-synth`, `make fetches-edit`, `make fetches-eco`, `make fetches-final`, `make fetches-views`, `make fetches-own-checks` | the release 1.2 stages: the patched RTL's reference netlist, the ECO cells placed and routed, the release's closing passes, fill and GDS, the views in `build/views/fetches` and the own checks |
 | `make own-checks` | scan shift, four-state reset, hit latency to the second tags with the root clock-gate and reference-count checks, utilization, SLVT share and cells by kind, idle and full-load power with the clock network and leakage, the views read back, `clk` latency at SS and FF by unit, root gate and macro against the Clock tree plan (`scripts/clock_latency.sh`), and the hold-buffer count (`scripts/hold_buffers.sh`), on the final database |
 | `make hold-report` | every hold buffer of the final database classed by the endpoint and startpoint of its worst FF hold path and by the root clock branches it bridges (about 0.75 s a buffer) |
 | `make views` | hand-off views in `build/views/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC), then read back against the database |
