@@ -210,6 +210,33 @@ stage did not produce the figure.
      - 0
      - 0
      - 13,745 (11,474 cells, 2,271 macros); 78,136 cells (2,787 hold buffers)
+   * - r20
+     - commit df15736 (release 1.1's flow inputs) from an empty ``build/``, nothing changed while it ran
+     - GDS and a whole sign-off run (SIGNOFF PASS, record compared)
+     - +3.7 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0
+     - 13,745 (11,474 cells, 2,271 macros); 78,136 cells; databases byte-equal to r19's
+   * - r21
+     - release 1.2 layout ECO tried by hand on r19's final database (scratch)
+     - ECO cells placed, equivalence and frozen checks; route stopped (DRT-1231, a script error)
+     - +44.1 (new paths, placement estimates)
+     - -
+     - +16.6 (new paths, FF, placement estimates)
+     - -
+     - -
+     - 231 cells added (223 mapped, 2 leaf buffers, 6 repair buffers), 307 fill cells removed
+   * - r22
+     - commit 9b5fb8c from an empty ``build/``: release 1.1, then the release 1.2 ECO
+     - release 1.1's GDS (databases byte-equal to r20's); ECO route stopped with 720 stuck markers
+     - -
+     - -
+     - -
+     - -
+     - 720 (ECO route)
+     - -
 
 Records:
 
@@ -239,5 +266,11 @@ Records:
   and the checks on its routed database.
 - ``r19_release.rst``: ``make signoff`` from an empty build folder, then the release bars at 58a2539:
   release 1.1.
+- ``r20_rebuild.rst``: release 1.1 rebuilt from an empty build folder with nothing changed during the
+  run: SIGNOFF PASS, and the same databases as r19.
+- ``r21_eco_trial.rst``: the release 1.2 layout ECO tried on r19's database: logic, placement,
+  repair of the new nets, scan join, equivalence.
+- ``r22_eco_stopped.rst``: both releases from an empty build folder; the ECO route stopped with
+  markers left by a router call that had stopped part-way.
 
 ``signoff.csv`` holds the main figures of run r19, as ``signoff run --record`` wrote them.
