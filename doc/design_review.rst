@@ -317,9 +317,10 @@ of the testbench (``make eco-sim``) and of the patched unit benches (``make eco-
      - ``+test=misses_backpressure`` on the patched copy: 352 misses with no register access, then an
        exact read with the L2 port quiet; equivalence of the ECO database against the resynthesized
        patched RTL; the idle-power check on the ECO database
-     - covered: the run passes, and a scratch copy with the counters on the register file's gated
-       clock read 0 for 176 transfers of each cache. Equivalence passed in run r21 (11,233 registers)
-       and in run r22. Idle power: TODO_R22
+     - bench covered: the run passes, and a scratch copy with the counters on the register file's
+       gated clock read 0 for 176 transfers of each cache. Equivalence passed on the placed ECO of run
+       r21 (11,233 registers). Open: the routed ECO database, and with it the equivalence of the final
+       netlist and the idle power, is not reached yet (runs r22 and r23)
    * - ER-2
      - high
      - Release 1.1 closes at +3.7 ps setup, +4.3 ps hold, 10.59 ps of port-window spare and 55.0 ps of
@@ -330,9 +331,9 @@ of the testbench (``make eco-sim``) and of the patched unit benches (``make eco-
        register clock pins at TT (with the shift of every pin against release 1.1), the port registers
        at SS and FF, and the setup, hold and check swaps. Resizes are counted in the frozen goals, and
        the rerouted nets are recorded from what the router did.
-     - the ECO's sign-off run in run r22 (slack, corners, clocks) and the flow's checks on the ECO
-       database
-     - TODO_R22
+     - the ECO's sign-off run (slack, corners, clocks) and the flow's checks on the ECO database
+     - open: the ECO's incremental route ends with 720 markers (runs r22 and r23), so the closing
+       passes have not yet run on an ECO database
    * - ER-3
      - medium
      - "Every count exact" cannot be checked at the ports: a read's perform edge lies somewhere in a
@@ -362,4 +363,5 @@ of the testbench (``make eco-sim``) and of the patched unit benches (``make eco-
        with the release's read decode left in place. Only fill cells make room, and the frozen check
        leaves fill out.
      - the ECO's ``frozen`` check, with the goal of no cell removed
-     - covered: cells_removed 0 in runs r21 and r22 (TODO_R22)
+     - covered on the placed ECO of run r21: cells_removed 0, cells_moved 0. The routed ECO database
+       is not reached yet

@@ -12,6 +12,11 @@ which is also the database behind the views in ``build/views/``. Figures marked 
 release 1.1's. Run r19 signs the block off. Figures marked run r11 come from release 1.0 and are
 unchanged since: its LEF is the same file.
 
+Release 1.2, which adds the ``FETCHES`` register as an ECO on this database, is not delivered yet: its
+layout ECO does not route clean, so these notes, the views and every figure here are release 1.1's.
+Its outline, ports, pins and pin order are to stay those of release 1.1, which the frozen check of its
+sign-off configuration holds once the ECO database exists.
+
 
 Views
 =====

@@ -1681,8 +1681,9 @@ release's reset net.
      - of them 34 flops, about 31 um2 (0.3% of the standard-cell area)
 
 The frozen goals follow from this estimate: at most 300 cells added (1.3 times the estimate, within
-the review's bound of twice it), none removed or moved, and the resizes and rerouted nets given below
-from what the ECO passes and the router did in run r21.
+the review's bound of twice it), none removed or moved, and at most 100 resized, about the 85 swaps
+that release 1.1's own closing passes made. The rerouted nets are recorded without a bound until a
+routed ECO database shows what the router does.
 
 Placement, clock and scan
 -------------------------
@@ -1716,6 +1717,14 @@ most, before the stage fails. Then the release's closing passes run again over t
 since rerouting moves neighbouring wires: the register clock pins at TT (with the arrival shift of
 every pin against release 1.1), the port registers at SS and FF, and the setup, hold and check swaps.
 Fill, GDS and the hand-off views come from the result.
+
+The route does not close yet. In runs r22 and r23 the router's iterations ended with 720 markers that
+none of them cleared, most of them shorts and end-of-line keep-outs on M2 to M4. They lie between a
+new or rerouted net and a kept release net, or between two release nets of which one was rerouted,
+for example the chain link out of ``u_l2.fill_slot[4]``, which now runs along an M2 track that kept
+wires fill. This suggests that the router does not move kept wires here, while the incremental
+global route sent the changed nets through full tracks. That was read from the report and not tested. The nets named in the markers are then routed again, three
+rounds at most, before the stage fails.
 
 
 Verification

@@ -237,6 +237,16 @@ stage did not produce the figure.
      - -
      - 720 (ECO route)
      - -
+   * - r23
+     - r22's checkout brought to 0045b7a: release 1.1's sign-off, the ECO stages again
+     - release 1.1: SIGNOFF PASS (record compared), views and own checks pass; ECO route: 720 stuck
+       markers again, marker rounds not finished
+     - +3.7 (sign-off, release 1.1)
+     - 0
+     - +4.3 (sign-off, release 1.1)
+     - 0
+     - 720 (ECO route)
+     - ECO as r21: 231 cells added
 
 Records:
 
@@ -270,7 +280,9 @@ Records:
   run: SIGNOFF PASS, and the same databases as r19.
 - ``r21_eco_trial.rst``: the release 1.2 layout ECO tried on r19's database: logic, placement,
   repair of the new nets, scan join, equivalence.
-- ``r22_eco_stopped.rst``: both releases from an empty build folder; the ECO route stopped with
-  markers left by a router call that had stopped part-way.
+- ``r22_eco_stopped.rst``: both releases from an empty build folder; the ECO route stopped with 720
+  markers that no iteration cleared.
+- ``r23_eco_route.rst``: release 1.1's sign-off on r22's database, the own power check on the flow's
+  SPEF, and the ECO route again with every net of the edit routed afresh: the same 720 markers.
 
 ``signoff.csv`` holds the main figures of run r19, as ``signoff run --record`` wrote them.

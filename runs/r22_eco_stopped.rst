@@ -33,13 +33,12 @@ first call of the detailed router stopped in its first iteration with DRT-1231 o
 The 720 markers were there from the start of the second call, and no iteration changed them: 359
 shorts, 246 end-of-line keep-outs, 45 end-of-line spacings, 44 metal spacings, 19 cut-spacing and 7
 cut shorts, most between new nets (``eco_fetch_read_24`` in 33 of them) and release nets. The first
-call had stopped part-way and kept the wires it had made, and the second call took those nets as
-routed. This was read from the log and not tested further. The leaf-clock split of release 1.1 shows
-the same sequence (a stop on the same pin, a retry, five markers that no iteration clears), so it
-may have the same cause.
+reading was that the first call had stopped part-way and kept its wires, and that the second call took
+those nets as routed. Commit 0045b7a therefore makes every net of the edit lose its wires again after
+such a stop, and lets ``make signoff`` check release 1.1 even when the ECO fails (in r22 the ECO's
+stages were prerequisites of the whole target). Run r23 disproved the reading: with every net of the
+edit routed afresh, the second call ended with the same 720 markers.
 
-Commit 0045b7a makes every net of the edit lose its wires again after such a stop, before the next
-call, and lets ``make signoff`` check release 1.1 even when the ECO fails (in r22 the ECO's stages
-were prerequisites of the whole target). The run was stopped at 08:24, during the second call of the
-first marker round, rather than left to its two remaining rounds. The ECO stages were then run again in
-the same checkout, brought to 0045b7a, from r22's release 1.1 database: run r23.
+The run was stopped at 08:24, during the second call of the first marker round, rather than left to
+its two remaining rounds. The ECO stages were then run again in the same checkout, brought to
+0045b7a, from r22's release 1.1 database: run r23.

@@ -596,10 +596,10 @@ foreach net [$block getNets] {
 # Detailed route
 # A pin of an untouched net that the router finds without an access point
 # (DRT-1231) gets its net routed again as well. The router stops there and
-# keeps the wires it has made so far. In run r22 the next call began with
-# 720 markers that none of its iterations changed, which fits those wires
-# being taken as routed. So every net of the edit loses its wires again
-# before the next call.
+# keeps the wires it has made so far, so every net of the edit loses its
+# wires again before the next call. Runs r22 (only the stopped pin's net
+# routed again) and r23 (every net of the edit) both ended their second call
+# with the same 720 markers.
 set drc_report $::env(REPORTS_DIR)/7_1_fetches_drc.rpt
 set ::route_nets [lsort [dict keys $changed_names]]
 foreach net [$block getNets] {

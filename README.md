@@ -17,12 +17,19 @@ other cells are grey and the ten macros dark.
 ## Status
 
 Release 1.1 (commit 58a2539) is **signed off** by run r19: a `make signoff` of a clean checkout with
-an empty `build/` at the pinned thread counts ends in **SIGNOFF PASS** (28 checks pass; frozen, antenna, rebuilt, levels,
-faults and record have nothing to judge), and
-`signoff run signoff/tmu.toml --release` on that database passes with the record compared. The
-figures below come from run r19 (run record r19). Timing and power rest on the typical-only SRAM views
-(derated by 10% for timing), so those figures are estimates. Release 1.0.1 (61397be) is the previous
-release, and the baseline of release 1.1's figures (Release 1.1 below).
+an empty `build/` at the pinned thread counts ends in **SIGNOFF PASS** (28 checks pass; frozen,
+antenna, rebuilt, levels, faults and record have nothing to judge), and
+`signoff run signoff/tmu.toml --release` on that database passes with the record compared. Two later
+clean builds of its flow inputs, runs r20 and r22, give byte-equal routed and final databases and
+SIGNOFF PASS with the record compared (run r23 checked r22's). The figures below come from run r19.
+Timing and power rest on the typical-only SRAM views (derated by 10% for timing), so those figures are
+estimates.
+
+Release 1.2 (the `FETCHES` line-fetch counters as an ECO on release 1.1's final database) is **not
+signed off**. Its RTL and test patch, its benches and the layout ECO up to detailed routing are in the
+repository, but the ECO's incremental route leaves 720 markers (runs r22 and r23), so the ECO
+database, its sign-off configuration `signoff/tmu_eco.toml` and its own checks have no result yet
+(Release 1.2 below, and the rows of `signoff/pending`).
 
 | target (specification) | bound | measured (run r19) | from |
 |---|---|---|---|
@@ -60,10 +67,12 @@ Open items:
   (with the derates); after routing the spread is 96.0 ps (without them). Where the balance was lost
   was not traced.
 - The first figures of `scripts/clock_latency.sh` on a routed database were taken with its own
-  extraction and came out about 100 ps early (run record r18). The script now needs the flow's SPEF.
-  The power script still extracts in its own session, for release 1.0.1's figures and this
-  release's alike, so its figures compare with each other but were not checked against sign-off's
-  extraction.
+  extraction and came out about 100 ps early (run record r18). The script now needs the flow's SPEF,
+  and so does the power script (`scripts/power_windows.sh`), which fails without it or when a loaded
+  net gets no parasitics from it. On the flow's SPEF release 1.1 reads 35.09 mW of standard cells at
+  full load and 1.90 mW idle (5.43%), where its own extraction gave 31.15 and 1.68 mW (5.39%); only
+  switching power moved, since the SPEF carries more wire capacitance. The table above and Release 1.1
+  below keep the figures of the old extraction, as run r19 measured them.
 - In a clean clone, the global-route database is not byte-equal between two runs of the same inputs
   (r15 and r16, r18 and r19), while the databases before and after it are. The cause was not traced.
 - The tree step's delay-buffer rule (`port_clock_pull_in`) still looks at one register per output
@@ -76,6 +85,63 @@ Open items:
   from its banks, without a timing cost) stay open.
 - No clock gate was added, removed or moved in release 1.1, so the review table has no new row. The
   balance step puts buffers in front of gates' clock pins, which the tree builder also does.
+- Release 1.2's layout ECO does not route clean: the incremental detailed route of its 191 new nets
+  and 61 changed release nets ends with 720 markers that no iteration clears, most of them shorts
+  and end-of-line keep-outs on M2 to M4 between new or rerouted nets and release nets (run record
+  r23). Routing the nets named in the markers again was under way in r23 when this was written, and
+  its outcome is not recorded. Not yet tried: a route of every net from its guides, which takes about
+  as long as the first detailed route, or scan joins and taps with shorter nets.
+- The ECO stage stops twice on the router's DRT-1231 (a pin of an untouched net without an access
+  point) and routes that net again. Release 1.1's leaf-clock split meets the same pin on the same
+  database and leaves five markers.
+
+## Release 1.2
+
+Release 1.2 adds the register `FETCHES` at 0x008 (bits 15:0 `bump_fetches`, 31:16 `env_fetches`:
+the line requests of each cache that transfer on the L2 port, held at 0xFFFF, cleared by a write of
+any value and by `rst_n`) and reads `ID` as 0x544D_5502. It is made as chip teams make a late
+change: release 1.1's RTL, testbench, scripts and limits stay exactly as they are and still build,
+and the change is an ECO on release 1.1's final database. It is **not signed off** yet.
+
+What is in the repository:
+
+- `eco/rtl.patch` and `eco/tests.patch`, which `make eco-src` applies to a copy in `build/eco/src`:
+  two event flops in `tmu_l2`, the counters, clear and read decode in `tmu_csr_core`, the reference
+  model, the top-level bench (the registers and traffic runs check the counts within the interface's
+  bounds, and exactly while the L2 port is quiet) and the register file's unit bench (saturation,
+  clear from saturation, events at the perform edge). Both benches run in CI.
+- The interface (Register map, Where requests meet, Resets), the specification (Line-fetch counters,
+  Release 1.2 layout ECO) and review rows ER-1 to ER-5.
+- The layout ECO (`eco/flow/`): the added logic written against release 1.1's netlist and mapped on
+  its own, placed in fill near its loads with no release cell moved, two new leaf clock buffers on
+  the ungated tree, the new scan flops joined to chains 3 and 4, the incremental route, then the
+  release's own closing passes over the whole design, fill, GDS and views (`make fetches-final`).
+- Its sign-off configuration `signoff/tmu_eco.toml`: the same locked limits, the patched design, the
+  resynthesized patched netlist for equivalence, `[frozen]` with release 1.1's final database as the
+  start and `keep` of ports, pins, pin order, outline and placement, and goals on the frozen figures.
+
+| run | what was run | verdict |
+|---|---|---|
+| r20 | `make signoff SIGNOFF_JOBS=12` on a clean checkout of release 1.1's flow inputs (df15736) | SIGNOFF PASS (29 passed, record compared); databases byte-equal to r19's |
+| r21 | the layout ECO by hand on r19's final database (trial) | equivalence of the placed ECO against the resynthesized patched RTL: PASS (11,233 registers); frozen: 231 cells added, 0 removed, 0 moved; scan shift of all 8 chains passes; route stopped on a script error |
+| r22 | `make signoff SIGNOFF_JOBS=12 SIGNOFF_ECO_ARGS=--record` on a clean checkout of 9b5fb8c | release 1.1 part as r20 (byte-equal databases); the ECO route stopped with 720 markers that no iteration changed |
+| r23 | r22's checkout brought to 0045b7a and `make signoff` again: release 1.1's stages up to date, its sign-off run, the ECO stages redone | release 1.1: SIGNOFF PASS (29 passed, record compared), views and own checks pass; ECO: the same 720 markers; its marker rounds had not ended when this was written (run record r23) |
+
+Frozen figures of the trial (run r21, placed and scan-stitched, before routing), against the goals
+of `signoff/tmu_eco.toml`, which the specification derives from the patch estimate of about 230
+cells:
+
+| figure | goal | run r21 |
+|---|---|---|
+| `cells_added` | at most 300 | 231 (223 mapped cells with 34 scan flops, 2 leaf clock buffers, 6 repair buffers) |
+| `cells_removed` | 0 | 0 (307 fill cells made room; the check leaves fill out) |
+| `cells_resized` | at most 100 | 0 before the closing passes |
+| `cells_moved` | 0 | 0 |
+| `nets_rerouted` | recorded | 61 before routing |
+
+On placement estimates the new paths had +44.1 ps of setup at SS and +16.6 ps of hold at FF. The
+comparison with release 1.1 (setup, hold, port-window spare, worst clock pin, cells, area, power and
+IR) needs the routed ECO database and is not made yet.
 
 ## Release 1.1
 
