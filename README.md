@@ -91,8 +91,8 @@ Open items:
   r23). Routing the nets named in the markers again was under way in r23 when this was written, and
   its outcome is not recorded. Not yet tried: a route of every net from its guides, which takes about
   as long as the first detailed route, or scan joins and taps with shorter nets.
-- The ECO stage stops twice on the router's DRT-1231 (a pin of an untouched net without an access
-  point) and routes that net again. Release 1.1's leaf-clock split meets the same pin on the same
+- The ECO route stops on the router's DRT-1231 (a pin of an untouched net without an access point)
+  in its first call and again in a marker round, and each time routes that net again. Release 1.1's leaf-clock split meets the same pin on the same
   database and leaves five markers.
 
 ## Release 1.2
