@@ -53,6 +53,15 @@ module tmu #(
     .rst   (port_reset)
   );
 
+  // rst_csr_n sampled in clk as well, for the register file's access control
+  logic port_reset_core;
+
+  tmu_reset_sync u_port_reset_core (
+    .clk   (clk),
+    .rst_n (rst_csr_n),
+    .rst   (port_reset_core)
+  );
+
   // One flop per unit keeps each reset net inside a cycle. The keep attribute stops
   // synthesis from merging the copies, which all have the same input.
   logic pix_in_rst;
@@ -212,6 +221,7 @@ module tmu #(
   tmu_pix_in u_pix_in (
     .clk                (clk),
     .rst                (pix_in_rst),
+    .rst_ahead          (core_reset),
     .pix_in_valid       (pix_in_valid),
     .pix_in_ready       (pix_in_ready),
     .pix_in_data        (pix_in_data),
@@ -443,6 +453,7 @@ module tmu #(
   tmu_rob u_rob (
     .clk              (clk),
     .rst              (rob_rst),
+    .rst_ahead        (core_reset),
     .scan_en          (scan_en),
     .quads_in_flight  (quads_in_flight),
     .res_valid        (res_valid),
@@ -459,6 +470,7 @@ module tmu #(
   tmu_l2 u_l2 (
     .clk             (clk),
     .rst             (l2_rst),
+    .rst_ahead       (core_reset),
     .scan_en         (scan_en),
     .quads_in_flight (quads_in_flight),
     .c1_req_valid    (c1_req_valid),
@@ -489,6 +501,8 @@ module tmu #(
     .rst                (csr_rst),
     .clk_csr            (clk_csr),
     .rst_csr            (csr_port_rst),
+    .rst_csr_ahead      (port_reset),
+    .port_in_reset      (port_reset_core),
     .scan_en            (scan_en),
     .csr_req            (csr_req),
     .csr_we             (csr_we),

@@ -4,6 +4,8 @@ module tmu_csr (
   input  logic        rst,
   input  logic        clk_csr,
   input  logic        rst_csr,
+  input  logic        rst_csr_ahead,
+  input  logic        port_in_reset,
   input  logic        scan_en,
 
   input  logic        csr_req,
@@ -49,6 +51,7 @@ module tmu_csr (
   tmu_csr_port u_port (
     .clk_csr       (clk_csr),
     .rst_csr       (rst_csr),
+    .rst_csr_ahead (rst_csr_ahead),
     .csr_req       (csr_req),
     .csr_we        (csr_we),
     .csr_addr      (csr_addr),
@@ -79,6 +82,7 @@ module tmu_csr (
     .clk                (clk),
     .rst                (rst),
     .scan_en            (scan_en),
+    .port_in_reset      (port_in_reset),
     .request_sync       (request_sync),
     .held_write         (held_write),
     .held_word          (held_word),

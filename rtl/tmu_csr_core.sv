@@ -1,13 +1,14 @@
 // Register file in the core domain. An access is latched in the first cycle the
 // synchronized request is seen, performed, and acknowledged while the request stays
-// high. A request that falls first cancels the access. State writes hold off new
-// quads and wait for zero quads in flight. The read-data register has no reset and
-// loads only on a performed read, so it holds still under the acknowledge, when
-// the register port takes it into csr_rdata.
+// high. A request that falls first cancels the access, and so does a register-port
+// reset. State writes hold off new quads and wait for zero quads in flight. The
+// read-data register has no reset and loads only on a performed read, so it holds
+// still under the acknowledge, when the register port takes it into csr_rdata.
 module tmu_csr_core (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        port_in_reset,
 
   input  logic        request_sync,
   input  logic        held_write,
@@ -101,13 +102,16 @@ module tmu_csr_core (
            word == WORD_LUMINANCE;
   endfunction
 
-  assign latch            = state == IDLE && request_sync && !core_ack;
+  // rst_csr_n as sampled in clk. The register-port side withdraws its request
+  // only a few clk_csr edges into its reset, and the core may leave its own reset
+  // before that, so the core takes no access while that side is in reset.
+  assign latch            = state == IDLE && request_sync && !core_ack && !port_in_reset;
   assign held_state_write = held_write & is_state_word(held_word);
   assign state_write      = access_write & is_state_word(access_word);
 
   // A state write goes ahead only after admit_hold has reached the pixel input and
   // any quad that slipped in before it shows in quads_in_flight.
-  assign perform = state == PENDING && request_sync &&
+  assign perform = state == PENDING && request_sync && !port_in_reset &&
                    (!state_write || (hold_settled && quads_in_flight == 6'd0));
 
   always_ff @(posedge gated_clk) begin
@@ -134,7 +138,7 @@ module tmu_csr_core (
           end
         end
         PENDING: begin
-          if (!request_sync) begin
+          if (!request_sync || port_in_reset) begin
             state      <= IDLE;
             admit_hold <= 1'b0;
           end else if (perform) begin

@@ -2,6 +2,7 @@
 module tmu_csr_port (
   input  logic        clk_csr,
   input  logic        rst_csr,
+  input  logic        rst_csr_ahead,
 
   input  logic        csr_req,
   input  logic        csr_we,
@@ -23,8 +24,10 @@ module tmu_csr_port (
   // A new access waits until the core has dropped the acknowledge of the previous one.
   assign start = csr_req & ~request & ~csr_ack & ~core_ack_sync;
 
+  // The handshake and the read data are cleared one edge ahead of the side's
+  // reset register, so that csr_ack is low in the first cycle of the reset.
   always_ff @(posedge clk_csr) begin
-    if (rst_csr) begin
+    if (rst_csr || rst_csr_ahead) begin
       request <= 1'b0;
       csr_ack <= 1'b0;
     end else begin
@@ -53,7 +56,7 @@ module tmu_csr_port (
   // before the core raises its acknowledge and holds until the next request,
   // so it has been stable for the two synchronizer stages when it is taken.
   always_ff @(posedge clk_csr) begin
-    if (rst_csr) begin
+    if (rst_csr || rst_csr_ahead) begin
       csr_rdata <= 32'd0;
     end else if (request && core_ack_sync) begin
       csr_rdata <= read_data;

@@ -6,6 +6,7 @@
 module tmu_l2 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_ahead,
   input  logic         scan_en,
   input  logic [5:0]   quads_in_flight,
 
@@ -92,7 +93,7 @@ module tmu_l2 (
 
   tmu_clock_gate u_gate (
     .clk       (clk),
-    .enable    (work_ahead | rst),
+    .enable    (work_ahead | rst | rst_ahead),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
@@ -109,10 +110,14 @@ module tmu_l2 (
   assign c2_grant = issue & c2_held & (~c1_held | ~last_c2);
   assign c1_grant = issue & ~c2_grant;
 
+  // The port's handshake flops are cleared one edge ahead of the unit reset, so
+  // that no request or return beat transfers in the first cycle of the reset.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       l2_req_valid <= 1'b0;
       last_c2      <= 1'b0;
+    end else if (rst_ahead) begin
+      l2_req_valid <= 1'b0;
     end else begin
       if (l2_req_valid) begin
         l2_req_valid <= ~l2_req_ready;
@@ -185,14 +190,20 @@ module tmu_l2 (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_ahead) begin
       l2_rsp_ready <= 1'b0;
+    end else begin
+      l2_rsp_ready <= ~rsp_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       rsp_beat     <= 1'b0;
       fill_valid   <= 1'b0;
       fill_phase   <= 1'b0;
       fill_last    <= 1'b0;
     end else begin
-      l2_rsp_ready <= ~rsp_accept;
       if (rsp_accept) begin
         rsp_beat   <= ~rsp_beat;
         fill_valid <= 1'b1;

@@ -7,6 +7,7 @@
 module tmu_pix_in (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_ahead,
 
   input  logic         pix_in_valid,
   output logic         pix_in_ready,
@@ -138,8 +139,10 @@ module tmu_pix_in (
   // The count never passes 32, so bit 5 alone marks a full window.
   assign admit_next     = ~in_flight_next[5] & ~admit_hold;
 
+  // Cleared from the synchronizer one edge ahead of the unit reset, so that no
+  // beat is taken in the first cycle of the reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_ahead) begin
       pix_in_ready <= 1'b0;
     end else begin
       pix_in_ready <= (occupancy_next < 2'd2) & ((beat_next != 2'd0) | admit_next);

@@ -6,6 +6,7 @@
 module tmu_rob (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_ahead,
   input  logic        scan_en,
   input  logic [5:0]  quads_in_flight,
 
@@ -32,7 +33,7 @@ module tmu_rob (
 
   tmu_clock_gate u_gate (
     .clk       (clk),
-    .enable    (work_ahead | rst),
+    .enable    (work_ahead | rst | rst_ahead),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
@@ -126,8 +127,10 @@ module tmu_rob (
   assign kept_valid = pop ? {1'b0, queue_valid[2:1]} : queue_valid;
   assign arrive_at  = read_pending ? (kept_valid ^ {kept_valid[1:0], 1'b1}) : 3'd0;
 
+  // Cleared one edge ahead of the unit reset, so that pix_out_valid is low in
+  // the first cycle of the reset.
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
+    if (rst || rst_ahead) begin
       queue_valid <= 3'd0;
     end else begin
       queue_valid <= kept_valid | arrive_at;

@@ -3,8 +3,8 @@
 
 module tmu_tb;
 
-  localparam int CORE_GRACE = 4;
-  localparam int CSR_GRACE = 4;
+  localparam int CORE_GRACE = 3;
+  localparam int CSR_GRACE = 3;
   localparam int MAX_ERRORS = 5;
   localparam int MAX_QUADS = 32;
   localparam real CSR_PERIOD = 4.0;
@@ -336,6 +336,7 @@ module tmu_tb;
   bit  input_taken = 0;
   bit  core_was_in_reset = 1;
   int  core_reset_cycles = 0;
+  int  core_fall_edges = 0;
   int  next_id = 0;
   int  current_id = 0;
   int  quad_serial = 0;
@@ -482,6 +483,11 @@ module tmu_tb;
 
   // Sample at the falling edge what the coming rising edge transfers, and change inputs just after the
   // rising edge, so that no bench process races the design's flops or gated clocks.
+  // Transfers still complete at the first CORE_GRACE rising edges after rst_n falls (interface, Resets),
+  // so the handshake outputs are checked from the sample before the next one.
+  always @(posedge clk)
+    core_fall_edges = rst_n ? 0 : core_fall_edges + 1;
+
   always @(negedge clk) begin
     input_taken = 0;
     if (!rst_n) begin
@@ -489,7 +495,7 @@ module tmu_tb;
       cycles_since_reset = 0;
       ready_seen = 0;
       core_reset_cycles++;
-      if (core_reset_cycles > CORE_GRACE) begin
+      if (core_fall_edges >= CORE_GRACE) begin
         if (pix_in_ready !== 1'b0)
           report($sformatf("pix_in_ready is %b while rst_n is low", pix_in_ready));
         if (pix_out_valid !== 1'b0)
@@ -632,16 +638,20 @@ module tmu_tb;
   bit          csr_previous_req = 0;
   logic [31:0] csr_previous_rdata = '0;
   int          csr_reset_cycles = 0;
+  int          csr_fall_edges = 0;
   int          csr_transfers = 0;
   bit          read_data_known = 0;
   bit          read_data_may_change = 1;
   logic [31:0] read_data_value = '0;
   bit          csr_request_in_core_reset = 0;
 
+  always @(posedge clk_csr)
+    csr_fall_edges = rst_csr_n ? 0 : csr_fall_edges + 1;
+
   always @(negedge clk_csr) begin
     if (!rst_csr_n) begin
       csr_reset_cycles++;
-      if (csr_reset_cycles > CSR_GRACE && csr_ack !== 1'b0)
+      if (csr_fall_edges >= CSR_GRACE && csr_ack !== 1'b0)
         report($sformatf("csr_ack is %b while rst_csr_n is low", csr_ack));
       csr_request_in_core_reset = 0;
     end else begin

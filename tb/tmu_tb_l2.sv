@@ -21,7 +21,7 @@ module tmu_tb_l2 (
   int gap_percent = 0;
   bit hold = 0;
   bit check_duplicates = 1;
-  int reset_grace = 6;
+  int reset_grace = 3;
   real drive_delay = 0.1;
 
   // line image: line address -> 16 texels, texel i at [32*i +: 32]
@@ -41,6 +41,7 @@ module tmu_tb_l2 (
   int  beats = 0;
   int  max_outstanding = 0;
   int  reset_cycles = 0;
+  int  fall_edges = 0;
   int  cycles_since_reset = 100;
   bit  ready_seen = 1'b1;
   int  beat_index = 0;
@@ -84,6 +85,10 @@ module tmu_tb_l2 (
     return index == 0 ? words[255:0] : words[511:256];
   endfunction
 
+  // rising edges at which rst_n was low; transfers complete at the first reset_grace of them
+  always @(posedge clk)
+    fall_edges = rst_n ? 0 : fall_edges + 1;
+
   // sample: what the coming rising edge will transfer
   always @(negedge clk) begin
     return_taken = 1'b0;
@@ -91,9 +96,9 @@ module tmu_tb_l2 (
       cycles_since_reset = 0;
       ready_seen = 1'b0;
       reset_cycles++;
-      if (reset_cycles > reset_grace && l2_req_valid === 1'b1)
+      if (fall_edges >= reset_grace && l2_req_valid === 1'b1)
         report("l2_req_valid high while rst_n is low");
-      if (reset_cycles > reset_grace && l2_rsp_ready === 1'b1)
+      if (fall_edges >= reset_grace && l2_rsp_ready === 1'b1)
         report("l2_rsp_ready high while rst_n is low");
       held = 1'b0;
       return_taken_before = 1'b0;
