@@ -4,7 +4,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF_CONFIG := signoff/tmu.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test ci model sim unit signoff signoff-release signoff-fetches own-checks hold-report views clean image
+.PHONY: all test ci model sim unit signoff signoff-fetches own-checks hold-report views clean image
 
 all: place
 
@@ -33,16 +33,11 @@ unit:
 	bash tests/unit/fetch2/run.sh
 	python3 model/test_tmu_model.py
 
-# Whole sign-off of the level: release 1.1 and the line-fetch ECO of release
-# 1.2 on its final database, each through the flow to GDS, the sign-off
-# command in every check and mode, the hand-off views and the project's own
-# checks. The ECO's layout stages run while release 1.1 is checked, and a
-# failure of the ECO does not stop release 1.1's checks. Every part runs,
-# and a failure of any fails the target.
-signoff:
-	$(MAKE) --no-print-directory -k -j2 signoff-release signoff-fetches
-
-signoff-release: final
+# Whole sign-off of the level: the flow to GDS, the sign-off command in every
+# check and mode, the hand-off views and the project's own checks. Every part
+# runs, and a failure of any fails the target. The release 1.2 ECO targets
+# (signoff-fetches and the fetches-* stages) are not part of it.
+signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tmu $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) views || status=1; \

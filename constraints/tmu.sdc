@@ -150,8 +150,9 @@ set_input_delay {*}$core_early -min -add_delay 0 [get_ports scan_en]
 
 # Resets
 # rst_n and rst_csr_n are asynchronous and end in two-flop synchronizers in
-# their own domains. The bound keeps each synchronizer within one period of
-# its pin, and hold has no meaning for an asynchronous level.
+# their own domains, and rst_csr_n in a second one on clk. The bound keeps
+# each synchronizer within one period of its pin, and hold has no meaning for
+# an asynchronous level.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $csr_period -ignore_clock_latency -from [get_ports rst_csr_n]

@@ -48,7 +48,7 @@ model = ["sim/macros/fakeregfile_64x64.sv"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_csr_n"]
-reason = "asynchronous reset pins, each synchronized in its own domain before use"
+reason = "asynchronous reset pins, each synchronized in its own domain before use; rst_csr_n also goes through a two-flop synchronizer on clk (u_port_reset_core), whose output only holds off the core's register accesses"
 
 # Register port: request into the core, acknowledge back. The names are the
 # launching registers as Yosys names them, without the cell suffix.
