@@ -306,12 +306,13 @@ when ``csr_req`` is high and the acknowledge from the core, as seen through its 
 When that synchronized acknowledge rises, the side lowers its request to the core and raises
 ``csr_ack``. It holds ``csr_ack`` until ``csr_req`` is low and the synchronized acknowledge is low
 again, and it forwards no new request before then. The core latches the access in the first cycle in
-which its synchronized request is high and its own acknowledge is low. It performs the access (a read
-loads the read-data register at once, a state write waits until no quad is in flight) and then raises
-its acknowledge, which it holds only while the synchronized request stays high. If the request falls
-before the access is performed, the access is cancelled. The core's read-data register has no reset
-and loads only on a performed read. ``csr_rdata`` is a port register on ``clk_csr`` that takes it at
-the edge that raises ``csr_ack``, so every output is driven by a register of its own clock and no
+which its synchronized request is high, its own acknowledge is low and its own copy of ``rst_csr_n``,
+synchronized into ``clk``, is high. It performs the access (a read loads the read-data register at
+once, a state write waits until no quad is in flight) and then raises its acknowledge, which it holds
+only while the synchronized request stays high. If the request falls or that copy of ``rst_csr_n``
+falls before the access is performed, the access is cancelled. The core's read-data register has no
+reset and loads only on a performed read. ``csr_rdata`` is a port register on ``clk_csr`` that takes it
+at the edge that raises ``csr_ack``, so every output is driven by a register of its own clock and no
 cycle is added.
 
 A read takes about five ``clk_csr`` cycles from ``csr_req`` to ``csr_ack``. A state write takes as long
@@ -517,17 +518,19 @@ Where requests meet
        any register access. Performed after it, the clear meets the requests made since the reset with
        the bounds above.
    * - ``rst_csr_n`` during a pending write
-     - A write not yet performed is cancelled and the register keeps its value. A write already
-       performed stays. Its ``csr_ack`` rises only if the acknowledge reaches the register-port side
-       before that side is in reset, and otherwise the master never sees it. ``csr_ack`` is low once
-       the register-port side is in reset. The master is expected to be reset with it.
+     - The core performs no access at a ``clk`` edge more than two ``clk`` cycles plus 4 ns after
+       ``rst_csr_n`` falls, 4 ns being the SDC's bound on the path from the pin to the core's
+       synchronizer of ``rst_csr_n``. A write not performed by then is cancelled and the register
+       keeps its value. A write performed before then stays, and the master sees its ``csr_ack`` only
+       if it rises at E0 or E1 of the register-port side's reset (`Resets`_).
    * - ``rst_n`` during a register access
      - No access is performed while the core is in reset. An acknowledge that the core raised before
        its reset took effect can still complete. Its ``csr_ack`` rises while ``rst_n`` is low, and
        ``csr_rdata`` holds the data read before the reset, stable while ``csr_ack`` is high. Otherwise
        the access, still requested, is performed after the reset ends, on the reset state (a write then
-       overwrites the reset value). So an access whose ``csr_ack`` rises while ``rst_n`` is low happened
-       before the reset, and one whose ``csr_ack`` rises after ``rst_n`` has risen happened after it.
+       overwrites the reset value), unless a register-port reset cancels it first (row above and
+       `Resets`_). So an access whose ``csr_ack`` rises while ``rst_n`` is low happened before the
+       reset, and one whose ``csr_ack`` rises after ``rst_n`` has risen happened after it.
    * - ``rst_n`` during a state write that waits for the drain
      - The reset discards the quads and the latched write. The write is then performed after the reset
        ends, as above.
@@ -559,45 +562,56 @@ Resets
 
 A reset must hold for at least 16 ``clk`` cycles (``rst_n``) or 8 ``clk_csr`` cycles (``rst_csr_n``),
 with both clocks running. The Lapua-TMU specification (Resets) derives these lengths. Each reset is
-asynchronous. The first flop of its synchronizer samples it at a rising edge of its own clock, and the
-reset registers of the units are set two edges after that sampling edge. A port's handshake output is
-forced low from the first cycle in which the reset register of the unit behind it is set, so no
-transfer completes at an edge where that unit is in reset. A transfer at the sampling edge or one of
-the two after it (the first three edges after the fall, when the fall meets the first edge's setup
-time) completes normally and belongs to the traffic before the reset.
+asynchronous. The first flop of its synchronizer samples the fall at a rising edge of its own clock
+(E0, the first edge after the fall when the fall meets its setup time there), the synchronizer output
+rises at the next edge (E1), and the edge after that (E2) sets the reset registers of the units. The
+port handshake outputs are cleared from the synchronizer output at E2 as well, so they are low from
+the first cycle in which the unit reset registers are set (E2 to E3) until the reset ends, and no
+transfer completes at an edge where the logic behind a port is in reset. Transfers at E0, E1 and E2
+complete normally and belong to the traffic before the reset.
 
 Core reset alone (``rst_n``):
 
-* From the cycle after the unit reset registers are set until they clear again, ``pix_in_ready``,
-  ``pix_out_valid``, ``l2_req_valid`` and ``l2_rsp_ready`` are low. ``pix_in_ready`` and
-  ``l2_rsp_ready`` are high again within eight cycles after ``rst_n`` rises, unless something else
-  holds them.
-* A transfer in the three edges before that completes and is then treated like the rest of the
-  traffic in flight. A beat taken there belongs to a quad that the reset discards, and a request
-  made there is dropped with the other outstanding requests. A return beat taken there is discarded.
-  A result given on ``pix_out`` there is a correct result of an earlier quad and counts as delivered.
+* ``pix_in_ready``, ``pix_out_valid``, ``l2_req_valid`` and ``l2_rsp_ready`` are low from the cycle
+  E2 to E3 until the reset ends. ``pix_in_ready`` and ``l2_rsp_ready`` are high again within eight
+  cycles after ``rst_n`` rises, whether or not a beat is offered. After that, ``pix_in_ready`` is low
+  only as `Pixel input`_ says (for example, a state write that waits holds it low for a new quad), and
+  ``l2_rsp_ready`` only in the cycle after a beat taken.
+* A transfer at E0, E1 or E2 completes and is then treated like the rest of the traffic in flight. A
+  beat taken there belongs to a quad that the reset discards, and a request made there is dropped with
+  the other outstanding requests. A return beat taken there is discarded. A result given on
+  ``pix_out`` there is a correct result of an earlier quad and counts as delivered.
 * Every quad in flight is discarded and its remaining results never appear. After the reset, the output
   stream starts with the first quad taken after it, and the expected quad ID is 0.
 * Every outstanding L2 request is dropped. The L2 side is reset with the unit and returns nothing for a
   request made before the reset.
 * Both caches are invalidated and the registers return to their reset values, except the read-data
   register behind ``csr_rdata``. This clears both fields of ``FETCHES``. An L2 request that transfers
-  in the three edges before the unit reset registers are set is not counted.
+  at E0, E1 or E2 is not counted.
 * The register-port side is not reset. Accesses behave as in `Where requests meet`_.
 
 Register-port reset alone (``rst_csr_n``):
 
 * Only the ``clk_csr`` side of the crossing is reset. Quads, caches and registers are untouched and
   traffic goes on. The ``FETCHES`` fields keep counting.
-* ``csr_ack`` is low from the ``clk_csr`` cycle after that side's reset register is set until the side
-  leaves reset. A ``csr_ack`` that rises at one of the three edges before then completes its access
-  normally, and that access was performed. A pending access is otherwise cancelled or left
-  unacknowledged as in `Where requests meet`_.
-* ``csr_rdata`` is cleared to zero with that side's reset register.
+* The core takes no register access while ``rst_csr_n`` is low, from the bound given in
+  `Where requests meet`_, and it cancels an access that it has not performed.
+* ``csr_ack`` can still rise at E0 or E1 of ``clk_csr``, for an access that was performed, but not
+  later. E2 clears ``csr_ack`` and the side's request to the core, whether or not ``csr_req`` has
+  fallen, and ``csr_ack`` stays low until the side leaves reset. A pending access is otherwise
+  cancelled or left unacknowledged as in `Where requests meet`_.
+* ``csr_rdata`` is zero from E2 and holds zero until the next edge that raises ``csr_ack``.
+* The master is expected to be reset with the port. One that still holds ``csr_req`` when the side
+  leaves reset starts a new access, which is performed normally.
 
-With both resets, each side is reset as above, in any order and with any overlap. When either side
-leaves reset first, it waits for the other. A request raised while the core is still in reset is
-performed once the core leaves it.
+With both resets, each side is reset as above, in any order and with any overlap, and the side that
+leaves reset first waits for the other. A request that the register-port side held when its reset
+began is therefore cancelled unless the core performed it before that bound, even when the core
+leaves its own reset first. A write cancelled this way leaves the register at its value, which after
+a core reset is the reset value, and its ``csr_ack`` never rises. For example, a write raised while the
+core is in reset is cancelled when ``rst_csr_n`` falls at least 4 ns before ``rst_n`` rises, and the
+register keeps its reset value. A request raised while the core is in reset and ``rst_csr_n`` stays
+high is performed once the core leaves reset.
 
 After a reset ends, the ports work from the first cycle in which their handshake signals allow it. A
 beat offered from the first cycle after ``rst_n`` rises is taken as soon as ``pix_in_ready`` is high,
