@@ -499,8 +499,10 @@ Where requests meet
    * - two accesses in a row
      - The second is forwarded to the core only after ``csr_ack`` of the first has fallen. Each is
        performed exactly once, in order.
-   * - ``STATUS`` clear against a new sequence error in the same cycle
-     - The error is set. A clear never hides an error detected after the clear was performed.
+   * - ``STATUS`` read or clear against a new sequence error
+     - An error whose beat 0 is taken before ``csr_req`` rises is seen by a read and removed by a
+       clear. One whose beat 0 is taken after ``csr_ack`` rises is not seen by that read and stays set
+       after that clear. For one in between the order is free.
    * - ``STATUS`` read against admission or retirement of a quad
      - Either count may be returned, so the order is free.
    * - ``FETCHES`` clear against an L2 request transfer
