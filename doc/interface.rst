@@ -279,14 +279,15 @@ line need not be adjacent in time, but the L2 never returns a beat for which no 
 
 ``l2_rsp_ready`` is the block's own. Each beat is written into the caches over two cycles (phase 0,
 then phase 1), and the next beat can be taken at the edge that ends phase 1. ``l2_rsp_ready`` is
-therefore low in the cycle after every beat taken and high in every other cycle outside reset, so the
-block takes at most one beat every two cycles. The L2 holds ``l2_rsp_valid`` and ``l2_rsp_data`` until
-the beat is taken.
+therefore low in the cycle after every beat taken and high in every other cycle except while a core
+reset forces it low (`Resets`_), so the block takes at most one beat every two cycles. The L2 holds
+``l2_rsp_valid`` and ``l2_rsp_data`` until the beat is taken.
 
-A request is made only for a block that a pixel waits for, so when no quad is in flight no request is
-outstanding. A block that several pixels need while it is resident in a cache or being filled is
-requested once by that cache. The two caches request independently, so the same line can be requested
-by both when the two textures overlap in memory.
+A request is made only for a block of the four texels of a covered pixel in flight (T00 to T11 in the
+Lapua-TMU specification, Arithmetic), a block whose weight is zero included, so when no quad is in
+flight no request is outstanding. A block that several pixels need while it is resident in a cache or
+being filled is requested once by that cache. The two caches request independently, so the same line
+can be requested by both when the two textures overlap in memory.
 
 
 Register port
