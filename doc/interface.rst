@@ -245,15 +245,18 @@ A texel is one 32-bit word.
      - 23:16
      - 31:24
    * - bump map
-     - du, SNORM8
-     - dv, SNORM8
-     - L, UNORM8
+     - du, signed, value code/128
+     - dv, signed, value code/128
+     - L, unsigned, value (c + (c >> 7))/256
      - unused
    * - environment map
      - R
      - G
      - B
      - A
+
+These decodes differ from the standard SNORM8 (max(code/127, -1)) and UNORM8 (code/255) conversions, so
+a driver whose du and dv are standard SNORM8 scales its matrix by 128/127.
 
 A texture is 2^lw x 2^lh texels (lw and lh from 2 to 11, so 4 to 2048 a side) and is stored as 4x4-texel
 blocks of 64 bytes, one block a line. Block (bx, by) = (x >> 2, y >> 2) is at line address
