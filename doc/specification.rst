@@ -738,6 +738,9 @@ synchronizer (``tmu_sync``, ``tmu_reset_sync``) or is held stable under a synchr
    * - ``rst_n``, ``rst_csr_n``
      - own domain
      - two-flop reset synchronizer
+   * - ``rst_csr_n``, second copy
+     - ``clk``
+     - two-flop reset synchronizer, whose output only holds off the register file's accesses
    * - request level
      - ``clk``
      - two-flop synchronizer
@@ -974,8 +977,9 @@ Resets
 ======
 
 ``rst_n`` and ``rst_csr_n`` are asynchronous active-low inputs, and both clocks run while either is low.
-Each goes through a two-flop synchronizer in its own domain, and every unit re-registers the result once
-on the ungated clock and uses it as a synchronous active-high reset. The kit's scan flops have no reset
+Each goes through a two-flop synchronizer in its own domain, and ``rst_csr_n`` also through a second
+one on ``clk`` for the register file. Every unit re-registers its domain's synchronizer output once on
+the ungated clock and uses it as a synchronous active-high reset. The kit's scan flops have no reset
 pin, so this keeps every flop scannable. Data registers of wide pipelines have no reset. Valid bits,
 counters, line valid and filled bits and control state do.
 
@@ -985,32 +989,54 @@ the L2 side, which the cluster resets with the unit. A register-port reset clear
 logic on ``clk_csr``. What each reset does at the ports, alone and together, is specified in the
 Lapua-TMU interface (Resets).
 
-No port may complete a transfer while the logic behind it is in reset. A port handshake output that is
-a plain flop with a synchronous reset would still be high in the first cycle of the unit reset, so each
-of ``pix_in_ready``, ``pix_out_valid``, ``l2_req_valid``, ``l2_rsp_ready`` and ``csr_ack`` is forced
-low in that same cycle, either by gating its flop with the inverted unit reset or by clearing the flop
-from the synchronizer output one edge early.
+No port may complete a transfer while the logic behind it is in reset. A handshake flop cleared by its
+unit reset register would still be high in the first cycle of that reset, so the flops of
+``pix_in_ready``, ``pix_out_valid``, ``l2_req_valid`` and ``l2_rsp_ready`` are cleared from the core
+reset synchronizer's output instead, one edge ahead. The synchronizer's first flop samples the fall at
+edge E0, its output is high from E1, and E2 sets the unit reset registers and clears these flops. They
+are then low from the cycle E2 to E3 until the reset ends, and transfers at E0, E1 and E2 complete
+normally. The root gates of ``tmu_l2`` and ``tmu_rob``, behind which ``l2_req_valid`` and the output
+queue's valid bits sit, take the synchronizer output into their enable so that E2 reaches them. On
+``clk_csr`` the register-port side clears its request to the core, ``csr_ack`` and ``csr_rdata`` in
+the same way at its own E2. ``csr_ack`` can therefore rise at E0 or E1 but not later, and
+``csr_rdata`` is zero from E2 and holds zero until the next edge that raises ``csr_ack``.
+
+The register-port side withdraws its request only at its E2, and the core may leave its own reset
+before then, so the core must not take that request. The second synchronizer of ``rst_csr_n``
+(``u_port_reset_core``) gives the register file a copy of that reset in ``clk``. While the copy is
+high, the register file latches no access, performs none and returns a pending one to idle, which also
+releases a state write's hold on admission. A core that leaves reset while the register-port side is
+in reset therefore waits, and a request that the side held when its reset began is cancelled. A write
+not yet performed leaves its register at its value, which after a core reset is the reset value.
 
 Minimum lengths
 ---------------
 
-``rst_n`` must stay low for at least 16 ``clk`` cycles. The reset reaches every unit within four edges
-(one for the asynchronous sample, two in the synchronizer, one in the unit's own flop). A root clock
-gate opens one edge after its unit reset rises, because reset is part of its enable, and one gated edge
-then clears every valid bit, tag, count and state machine. That is six cycles. The rest of the length
-is set by the register port. An acknowledge that the core raised before its reset took effect (up to
-four cycles after ``rst_n`` fell) can still be in the ``clk_csr`` synchronizer, and it needs up to two
-more ``clk_csr`` periods (8 ns, nine ``clk`` cycles) to reach ``csr_ack``. Four plus nine is 13 of the
-16 cycles (14.2 ns), so such an acknowledge always shows while ``rst_n`` is still low, which makes the
+``rst_n`` must stay low for at least 16 ``clk`` cycles. The unit reset registers are set at E2, within
+four cycles of the fall at the pin (one for the path, which the SDC bounds at one period, one to the
+sampling edge and two to E2). A root clock gate opens one edge after its unit reset rises, because
+reset is part of its enable, and one gated edge then clears every valid bit, tag, count and state
+machine. That is six cycles. The rest of the length is set by the register port. An acknowledge that
+the core raised before its reset took effect (at E2 at the latest) stays high until E3, within five
+cycles of the fall. If the ``clk_csr`` synchronizer catches it by then, it needs two more ``clk_csr``
+periods (8 ns, nine ``clk`` cycles) to reach ``csr_ack``. Five plus nine is 14 of the 16 cycles
+(14.2 ns), so such an acknowledge shows while ``rst_n`` is still low or not at all, which makes the
 outcome of a core reset against a register access unambiguous.
 
-``rst_csr_n`` must stay low for at least 8 ``clk_csr`` cycles. The reset reaches the register-port side
-within four edges and the request to the core falls at the next. The core sees that within two ``clk``
-cycles (under one ``clk_csr`` period), cancels an access it has not performed or drops its
-acknowledge, and the acknowledge is back low on the ``clk_csr`` side two edges later. The crossing is
-therefore idle within seven ``clk_csr`` cycles, before the side leaves reset. The side's idle state
-also waits for the synchronized acknowledge to be low, so a shorter reset would not corrupt an access
-either.
+``rst_csr_n`` must stay low for at least 8 ``clk_csr`` cycles (32 ns). Times below count from the fall
+as the register-port side's synchronizer sees it. The SDC bounds the path from the pin to each of the
+two synchronizers at 4 ns, so the core's copy can see the fall up to 4 ns earlier, and each
+synchronizer sees the level low for at least 28 ns. The register-port side withdraws its request at its
+E2, within three ``clk_csr`` edges (12 ns). The core sees the request fall within three ``clk`` cycles
+(2.7 ns), so by about 15 ns, or 19 ns counted from the fall as its copy sees it. The copy rises within
+two ``clk`` edges (1.8 ns) of the fall reaching its synchronizer and falls within two ``clk`` edges
+after the rise reaches it, at least 28 ns after that fall. So the core cancels an access that it had
+not performed when its copy rose, and the withdrawn request is long gone before the core takes
+accesses again. An acknowledge that the core had raised drops at the next ``clk`` edge after the
+request falls, before the side's E3, and reaches the register-port side at E4, about 20 ns after the
+fall, while that side is still in reset. The crossing is therefore idle before the side leaves reset.
+The side's idle state also waits for the synchronized acknowledge to be low, so a shorter reset would
+not corrupt an access either.
 
 
 Clock gating
