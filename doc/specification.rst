@@ -1765,11 +1765,12 @@ or ``BENCH FAIL``.
 
 Besides the results, the testbench checks the port rules of the Lapua-TMU interface: a result offered
 on ``pix_out`` is held until taken, an L2 request is held while not ready, ``l2_rsp_ready`` is low in
-the cycle after each beat taken, no port handshake output is high from the cycle the reset has
-passed its synchronizer until it ends, each ready is high within eight cycles after ``rst_n`` rises, at
-most 16 lines are outstanding, and every register reads back as written. In seven runs (all but
-``idle_wake``, ``csr_resets``, ``resets``, ``random_state`` and ``registers``) a line must also not be
-requested again while its first request is outstanding. Each run varies the input gaps, the
+the cycle after each beat taken, every port handshake output is low from the fourth rising edge
+after a reset's fall until the reset ends (the transfers at the first three edges complete), each
+ready is high within eight cycles after ``rst_n`` rises, at most 16 lines are outstanding, and every
+register reads back as written. In seven runs (all but ``idle_wake``, ``csr_resets``, ``resets``,
+``random_state`` and ``registers``) a line must also not be requested again while its first request
+is outstanding. Each run varies the input gaps, the
 ``pix_out`` back-pressure and the L2 latency and back-pressure. A watchdog fails a run that stops
 making progress.
 
@@ -1831,6 +1832,11 @@ making progress.
    * - ``registers``
      - Reset values, the read-only ``ID``, unmapped addresses, ignored address bits, every bit of every
        register, log2 sizes stored clamped, then traffic on the state written through the port.
+
+The unit benches of ``tmu_pix_in``, ``tmu_rob``, ``tmu_l2`` and ``tmu_csr`` check that each of the
+unit's port handshake outputs is low in the first cycle of its unit reset. A unit bench of
+``tmu_csr`` and a top-level run check both resets overlapping with a write pending, with ``rst_csr_n``
+falling 2 to 6 ns after ``rst_n``.
 
 The RTL carries these assertions, and a run fails on any of them:
 
