@@ -143,12 +143,22 @@ counts 23. The workload run measures ``max_hit_latency_cycles`` = 23 and ``hit_p
 
 ``TEXELS_PER_CLOCK`` (T) is the number of texels each filter processes a clock. At 4 each filter
 blends both rows in one stage and the block takes one pixel a clock. At 2 or 3 one row blender serves
-both rows on consecutive cycles, so a filter accepts a pixel every other cycle and has one more stage.
-The allocate loop would then fall in cycle 14 and the output in cycle 25, both past their bounds, and
-the throughput would halve. The bypass once planned for that case (the next pixel in quad order goes
-from luminance apply straight to the output register) shortens only the path to the output, not the
-one to the allocate loop. The pipeline as built therefore meets both bounds only at 4, which is the
-value that ships (see `Sizing`_).
+both rows on consecutive cycles, so a filter accepts a pixel every other cycle and has one more stage,
+and the throughput halves. A pixel that finds the bump filter free then reaches the allocate loop in
+cycle 14 and the output in cycle 25, both past their bounds. ``pix_in`` still takes a beat a clock
+while it has room, so beats wait in front of the bump filter, and both figures grow by that wait. Nine
+entries lie between ``pix_in`` and that filter: two in ``tmu_pix_in``, the input skid and output
+register of ``tmu_addr1``, the input skid and allocate stage of ``tmu_fetch1``, its read stage and
+output register (two pixels together, by its issue rule), and the input skid of ``tmu_bump``. A pixel
+taken on ``pix_in`` therefore has at most eight pixels ahead of it that the filter has not taken. With
+all nine entries full the filter takes the next within two edges and one every other edge after that,
+so it reaches the pixel at most 2 + 2 x 8 = 18 edges after its beat, 13 more than the 5 edges of a free
+path. Fewer pixels ahead give a shorter wait. A hit at T = 2 therefore reaches the allocate loop by
+cycle 27 and leaves by cycle 38. Pixels leave the bump filter at least two cycles apart, and on hits
+every stage between the filters passes one a clock, so each finds the environment filter free. The
+bypass once planned for T = 2 (the next pixel in quad order goes from luminance apply straight to the
+output register) shortens only the path to the output, not the one to the allocate loop. The pipeline
+as built therefore meets both bounds only at 4, which is the value that ships (see `Sizing`_).
 
 
 Arithmetic
@@ -1646,11 +1656,12 @@ branch-pair counts follow the same pairs as before, so the balance step did not 
 
 A smaller parameter does not bring the count back. At 2 (and at 3, which builds the same filter) one
 row blender serves both rows on consecutive cycles, so each filter takes a pixel every other cycle
-and has one more stage. The allocate stage then moves to cycle 14 and the output to cycle 25, past the
-bounds of 13 and 24 cycles (see `Pipeline`_), and the throughput halves. Of the accepted values 2 to
-4, only 4 meets the latency bounds. The earlier unit syntheses of the two filters saved about 4,000
-cells with the single row blender (``tmu_bump`` 33,315 to 31,771, ``tmu_env`` 25,931 to 23,252),
-which would still leave the design near 70,000 synthesized cells.
+and has one more stage. The allocate stage then moves to cycle 14 and the output to cycle 25 for a
+pixel that finds the filter free, past the bounds of 13 and 24 cycles, and a pixel that waits behind
+others in front of the bump filter leaves by cycle 38 (see `Pipeline`_). The throughput halves. Of
+the accepted values 2 to 4, only 4 meets the latency bounds. The earlier unit syntheses of the two
+filters saved about 4,000 cells with the single row blender (``tmu_bump`` 33,315 to 31,771,
+``tmu_env`` 25,931 to 23,252), which would still leave the design near 70,000 synthesized cells.
 
 Against the estimate of about 48,000, run r07 has 1.55 times as many cells at synthesis and 1.86 times
 as many placed. The synthesized count is 0.78 times the planned 96,000, inside the size check's 1.5,
