@@ -220,6 +220,13 @@ must be reset with ``rst_n``, because the block drops its outstanding requests a
 for them, and the register-port master with ``rst_csr_n``. What each reset does at the ports is
 specified in the Lapua-TMU interface (Resets).
 
+Outside a reset either clock may be stopped, cleanly and without a shortened phase, and the block loses
+nothing. ``clk_csr`` may stop while no register access is in progress (``csr_req`` and ``csr_ack`` both
+low). ``clk`` may stop while no register access is in progress and no quad is in flight. Every level
+that crosses between the clocks is then at rest and no L2 request is outstanding, so the block
+continues where it stopped when the clock runs again. An access started while ``clk`` is stopped
+waits until it runs. At any other time both clocks must run.
+
 
 Port timing
 ===========
@@ -258,8 +265,9 @@ present no weaker driver and no heavier load at the block's pins, with repeaters
      - 0 ps
      - its tree inside the block takes the whole period
 
-Reset pins are not timed against a clock. The block bounds each reset path from its pin to its
-synchronizer at one period of that synchronizer's clock.
+Reset pins are not timed against a clock. The block bounds the path from ``rst_n`` to its synchronizer
+at one ``clk`` period, and the paths from ``rst_csr_n`` to its two synchronizers (one on ``clk_csr``,
+one on ``clk`` for the register file) at one ``clk_csr`` period, 4 ns.
 
 
 Scan
