@@ -571,18 +571,17 @@ with both clocks running. The Lapua-TMU specification (Resets) derives these len
 asynchronous. The first flop of its synchronizer samples the fall at a rising edge of its own clock
 (E0, the first edge after the fall when the fall meets its setup time there), the synchronizer output
 rises at the next edge (E1), and the edge after that (E2) sets the reset registers of the units. The
-port handshake outputs are cleared from the synchronizer output at E2 as well, so they are low from
-the first cycle in which the unit reset registers are set (E2 to E3) until the reset ends, and no
-transfer completes at an edge where the logic behind a port is in reset. Transfers at E0, E1 and E2
-complete normally and belong to the traffic before the reset.
+port handshake outputs are cleared from the synchronizer output at E2 as well, so no transfer
+completes at an edge where the logic behind a port is in reset. Transfers at E0, E1 and E2 complete
+normally and belong to the traffic before the reset.
 
 Core reset alone (``rst_n``):
 
 * ``pix_in_ready``, ``pix_out_valid``, ``l2_req_valid`` and ``l2_rsp_ready`` are low from the cycle
-  E2 to E3 until the reset ends. ``pix_in_ready`` and ``l2_rsp_ready`` are high again within eight
-  cycles after ``rst_n`` rises, whether or not a beat is offered. After that, ``pix_in_ready`` is low
-  only as `Pixel input`_ says (for example, a state write that waits holds it low for a new quad), and
-  ``l2_rsp_ready`` only in the cycle after a beat taken.
+  between E2 and E3 until the reset ends. ``pix_in_ready`` and ``l2_rsp_ready`` are high again within
+  eight cycles after ``rst_n`` rises, whether or not a beat is offered. After that, ``pix_in_ready`` is
+  low only as `Pixel input`_ says (for example, a state write that waits holds it low for a new quad),
+  and ``l2_rsp_ready`` only in the cycle after a beat taken.
 * A transfer at E0, E1 or E2 completes and is then treated like the rest of the traffic in flight. A
   beat taken there belongs to a quad that the reset discards, and a request made there is dropped with
   the other outstanding requests. A return beat taken there is discarded. A result given on
@@ -600,8 +599,8 @@ Register-port reset alone (``rst_csr_n``):
 
 * Only the ``clk_csr`` side of the crossing is reset. Quads, caches and registers are untouched and
   traffic goes on. The ``FETCHES`` fields keep counting.
-* The core takes no register access while ``rst_csr_n`` is low, from the bound given in
-  `Where requests meet`_, and it cancels an access that it has not performed.
+* The core takes no register access while ``rst_csr_n`` is low (from the edge given in
+  `Where requests meet`_), and it cancels an access that it has not performed.
 * ``csr_ack`` can still rise at E0 or E1 of ``clk_csr``, for an access that was performed, but not
   later. E2 clears ``csr_ack`` and the side's request to the core, whether or not ``csr_req`` has
   fallen, and ``csr_ack`` stays low until the side leaves reset. A pending access is otherwise
@@ -611,13 +610,13 @@ Register-port reset alone (``rst_csr_n``):
   leaves reset starts a new access, which is performed normally.
 
 With both resets, each side is reset as above, in any order and with any overlap, and the side that
-leaves reset first waits for the other. A request that the register-port side held when its reset
-began is therefore cancelled unless the core performed it before that bound, even when the core
-leaves its own reset first. A write cancelled this way leaves the register at its value, which after
-a core reset is the reset value, and its ``csr_ack`` never rises. For example, a write raised while the
-core is in reset is cancelled when ``rst_csr_n`` falls at least 4 ns before ``rst_n`` rises, and the
-register keeps its reset value. A request raised while the core is in reset and ``rst_csr_n`` stays
-high is performed once the core leaves reset.
+leaves reset first waits for the other. A request that the register-port side held when its reset began
+is therefore cancelled unless the core performed it before that edge, even when the core leaves its own
+reset first. A write cancelled this way leaves the register at its value, which after a core reset is
+the reset value, and its ``csr_ack`` never rises. For example, a write raised while the core is in reset
+is cancelled when ``rst_csr_n`` falls at least 4 ns before ``rst_n`` rises, and the register keeps its
+reset value. A request raised while the core is in reset and ``rst_csr_n`` stays high is performed once
+the core leaves reset.
 
 After a reset ends, the ports work from the first cycle in which their handshake signals allow it. A
 beat offered from the first cycle after ``rst_n`` rises is taken as soon as ``pix_in_ready`` is high,

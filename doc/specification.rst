@@ -1004,12 +1004,12 @@ unit reset register would still be high in the first cycle of that reset, so the
 ``pix_in_ready``, ``pix_out_valid``, ``l2_req_valid`` and ``l2_rsp_ready`` are cleared from the core
 reset synchronizer's output instead, one edge ahead. The synchronizer's first flop samples the fall at
 edge E0, its output is high from E1, and E2 sets the unit reset registers and clears these flops. They
-are then low from the cycle E2 to E3 until the reset ends, and transfers at E0, E1 and E2 complete
-normally. The root gates of ``tmu_l2`` and ``tmu_rob``, behind which ``l2_req_valid`` and the output
-queue's valid bits sit, take the synchronizer output into their enable so that E2 reaches them. On
-``clk_csr`` the register-port side clears its request to the core, ``csr_ack`` and ``csr_rdata`` in
-the same way at its own E2. ``csr_ack`` can therefore rise at E0 or E1 but not later, and
-``csr_rdata`` is zero from E2 and holds zero until the next edge that raises ``csr_ack``.
+are then low from the cycle between E2 and E3 until the reset ends, and transfers at E0, E1 and E2
+complete normally. The root gates of ``tmu_l2`` and ``tmu_rob``, behind which ``l2_req_valid`` and the
+output queue's valid bits sit, take the synchronizer output into their enable so that E2 reaches them.
+On ``clk_csr`` the register-port side clears its request to the core, ``csr_ack`` and ``csr_rdata`` in
+the same way at its own E2. ``csr_ack`` can therefore rise at E0 or E1 but not later, and ``csr_rdata``
+is zero from E2 and holds zero until the next edge that raises ``csr_ack``.
 
 The register-port side withdraws its request only at its E2, and the core may leave its own reset
 before then, so the core must not take that request. The second synchronizer of ``rst_csr_n``
