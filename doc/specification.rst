@@ -996,7 +996,7 @@ counters, line valid and filled bits and control state do.
 A core reset discards every quad, invalidates both caches, restores the registers except the read-data
 register and sets the expected quad ID back to 0. Returns for requests made before it are dropped by
 the L2 side, which the cluster resets with the unit. A register-port reset clears only the handshake
-logic on ``clk_csr``. What each reset does at the ports, alone and together, is specified in the
+logic on ``clk_csr`` and holds off the register file's accesses while it lasts. What each reset does at the ports, alone and together, is specified in the
 Lapua-TMU interface (Resets).
 
 No port may complete a transfer while the logic behind it is in reset. A handshake flop cleared by its
