@@ -29,7 +29,8 @@ checks, whose results are in the specification (Verification).
 
 Release 1.2, the line-fetch counters made as an ECO on release 1.1's routed database, was reviewed in
 the same way before its work began. ER-1 to ER-5 give its cases. Its tests are runs of the patched copy
-of the testbench (``make eco-sim``) and of the patched unit benches (``make eco-unit``), both in CI.
+of the testbench (``make eco-sim``) and of the patched unit benches (``make eco-unit``). Since release
+1.1.1 they run outside CI.
 
 .. list-table::
    :header-rows: 1

@@ -893,9 +893,10 @@ Line-fetch counters (release 1.2)
 
 Release 1.2 adds the ``FETCHES`` register, which counts the L2 line requests of each cache so that
 drivers can see how often the bump map and the environment map go to the L2. Its behaviour at the ports
-is given in the Lapua-TMU interface (Register map, and Where requests meet). Release 1.2 is an ECO on
-release 1.1's routed database. Its RTL is release 1.1's with the patch in ``eco/`` applied, and every
-other unit is unchanged.
+is given in the Lapua-TMU interface (Register map, and Where requests meet). Its RTL is the block's RTL
+with the patch in ``eco/`` applied, and every other unit is unchanged. The layout ECO below was made
+on release 1.1's routed database, and release 1.1.1 replaced that database before the ECO routed clean,
+so release 1.2 has no layout.
 
 The change has two stages. In ``tmu_l2`` two event flops, ``bump_fetch`` and ``env_fetch``, load at
 every edge whether a request of their cache transfers on the port at that edge. The cache is told by
@@ -1672,9 +1673,10 @@ Release 1.2 layout ECO
 ======================
 
 Release 1.2 adds the line-fetch counters as an ECO on release 1.1's final database, as make builds it
-from the committed files. Release 1.1's RTL, testbench, scripts and limits stay as they are, so make
-still rebuilds that database. The RTL and test change is a patch in ``eco/`` that make applies to a
-copy in ``build/eco/src``. The copy is synthesized again by the flow's own synthesis, but only to give
+from the committed files. Its scripts in ``eco/flow/`` and the ``fetches-*`` targets ran on that
+database at commit 14293a3. Release 1.1.1 changes the RTL and is laid out anew, so ``make signoff`` and
+CI no longer run them, and they stay in the tree for a later ECO. The RTL and test change is a patch in
+``eco/`` that make applies to a copy in ``build/eco/src``. The copy is synthesized again by the flow's own synthesis, but only to give
 equivalence its reference netlist. The layout takes nothing from that netlist except the register
 names.
 
