@@ -42,17 +42,20 @@ module tb_csr;
   end
   always #2.0 clk_csr = ~clk_csr;
 
-  // Reset paths: synchronizer, then one flop per unit
+  // Reset paths: synchronizer, then one flop per unit. rst_csr_n is also
+  // synchronized into clk for the core's access control.
   logic core_reset_sync;
-  logic port_reset_sync;
+  logic rst_csr_ahead;
+  logic port_in_reset;
   logic rst = 1'b1;
   logic rst_csr = 1'b1;
 
   tmu_reset_sync u_core_reset (.clk(clk), .rst_n(rst_n), .rst(core_reset_sync));
-  tmu_reset_sync u_port_reset (.clk(clk_csr), .rst_n(rst_csr_n), .rst(port_reset_sync));
+  tmu_reset_sync u_port_reset (.clk(clk_csr), .rst_n(rst_csr_n), .rst(rst_csr_ahead));
+  tmu_reset_sync u_port_reset_core (.clk(clk), .rst_n(rst_csr_n), .rst(port_in_reset));
 
   always_ff @(posedge clk) rst <= core_reset_sync;
-  always_ff @(posedge clk_csr) rst_csr <= port_reset_sync;
+  always_ff @(posedge clk_csr) rst_csr <= rst_csr_ahead;
 
   tmu_csr dut (.*);
 

@@ -3,7 +3,7 @@
 module tb_l2;
 
   logic         clk = 1'b0;
-  logic         rst = 1'b1;
+  logic         rst_n = 1'b0;
   logic         scan_en = 1'b0;
   logic [5:0]   quads_in_flight = 6'd0;
   logic         c1_req_valid = 1'b0;
@@ -29,6 +29,17 @@ module tb_l2;
   logic [255:0] fill_data;
 
   always #0.5 clk = ~clk;
+
+  // Reset path as in the top: two-flop synchronizer, then the unit's own flop
+  logic reset_meta = 1'b1;
+  logic rst_ahead = 1'b1;
+  logic rst = 1'b1;
+
+  always @(posedge clk) begin
+    reset_meta <= ~rst_n;
+    rst_ahead  <= reset_meta;
+    rst        <= rst_ahead;
+  end
 
   tmu_l2 dut (.*);
 
@@ -219,7 +230,7 @@ module tb_l2;
   initial begin
     repeat (20) @(posedge clk);
     @(negedge clk);
-    rst <= 1'b0;
+    rst_n <= 1'b1;
     quads_in_flight <= 6'd3;
     repeat (3) @(posedge clk);
 

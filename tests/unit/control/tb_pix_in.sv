@@ -3,7 +3,7 @@
 module tb_pix_in;
 
   logic         clk = 1'b0;
-  logic         rst = 1'b1;
+  logic         rst_n = 1'b0;
   logic         pix_in_valid = 1'b0;
   logic         pix_in_ready;
   logic [111:0] pix_in_data = '0;
@@ -22,6 +22,17 @@ module tb_pix_in;
   logic         sequence_error_set;
 
   always #0.5 clk = ~clk;
+
+  // Reset path as in the top: two-flop synchronizer, then the unit's own flop
+  logic reset_meta = 1'b1;
+  logic rst_ahead = 1'b1;
+  logic rst = 1'b1;
+
+  always @(posedge clk) begin
+    reset_meta <= ~rst_n;
+    rst_ahead  <= reset_meta;
+    rst        <= rst_ahead;
+  end
 
   tmu_pix_in dut (.*);
 
@@ -77,7 +88,9 @@ module tb_pix_in;
       end
     end else begin
       if (pix_in_valid && pix_in_ready) begin
-        void'(send_queue.pop_front());
+        if (send_queue.size() != 0) begin
+          void'(send_queue.pop_front());
+        end
         expect_queue.push_back({model_quad, model_beat, pix_in_data[101], pix_in_data[95:0]});
         accepted_beats++;
         if (model_beat == 2'd0) begin
@@ -141,7 +154,7 @@ module tb_pix_in;
   initial begin
     wait_cycles(20);
     @(negedge clk);
-    rst <= 1'b0;
+    rst_n <= 1'b1;
     wait_cycles(3);
 
     // Stream of 8 quads with random stalls, then retire them
@@ -204,14 +217,14 @@ module tb_pix_in;
     push_quads(2, 5'd13);
     wait_cycles(3);
     @(negedge clk);
-    rst <= 1'b1;
+    rst_n <= 1'b0;
     send_queue.delete();
     wait_cycles(16);
     expect_queue.delete();
     model_quad = 5'd0;
     model_beat = 2'd0;
     @(negedge clk);
-    rst <= 1'b0;
+    rst_n <= 1'b1;
     error_pulses = 0;
     push_quads(2, 5'd0);
     wait_drain();

@@ -3,7 +3,7 @@
 module tb_rob;
 
   logic        clk = 1'b0;
-  logic        rst = 1'b1;
+  logic        rst_n = 1'b0;
   logic        scan_en = 1'b0;
   logic [5:0]  quads_in_flight = 6'd0;
   logic        res_valid = 1'b0;
@@ -17,6 +17,17 @@ module tb_rob;
   logic        rob_quad_retired;
 
   always #0.5 clk = ~clk;
+
+  // Reset path as in the top: two-flop synchronizer, then the unit's own flop
+  logic reset_meta = 1'b1;
+  logic rst_ahead = 1'b1;
+  logic rst = 1'b1;
+
+  always @(posedge clk) begin
+    reset_meta <= ~rst_n;
+    rst_ahead  <= reset_meta;
+    rst        <= rst_ahead;
+  end
 
   tmu_rob dut (.*);
 
@@ -150,7 +161,7 @@ module tb_rob;
   initial begin
     repeat (20) @(posedge clk);
     @(negedge clk);
-    rst <= 1'b0;
+    rst_n <= 1'b1;
     repeat (5) @(posedge clk);
 
     run(40, 1, 100);
