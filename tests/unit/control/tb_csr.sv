@@ -98,6 +98,36 @@ module tb_csr;
     data_before = csr_rdata;
   end
 
+  // Register-port reset from the third clk_csr edge after rst_csr_n falls:
+  // csr_ack and csr_rdata low from then on. An acknowledge first seen at one
+  // of the three edges before completes its read with reset_read_value.
+  int          csr_fall_edges = 0;
+  int          reset_acks [3] = '{0, 0, 0};
+  int          held_acks = 0;
+  bit          reset_read_check = 1'b0;
+  logic [31:0] reset_read_value = '0;
+  logic        ack_sampled = 1'b0;
+
+  always @(posedge clk_csr) begin
+    if (!rst_csr_n && csr_fall_edges < 3 && csr_ack && reset_read_check) begin
+      if (!ack_sampled) begin
+        reset_acks[csr_fall_edges]++;
+        if (csr_rdata !== reset_read_value) begin
+          fail($sformatf("read acknowledged at edge %0d after rst_csr_n fell returned %h, want %h", csr_fall_edges,
+                         csr_rdata, reset_read_value));
+        end
+      end else if (csr_fall_edges == 2) begin
+        held_acks++;
+      end
+    end
+    if (rst_csr && (rst_csr_n || csr_fall_edges >= 3) && (csr_ack || csr_rdata !== 32'd0)) begin
+      fail($sformatf("csr_ack %b, csr_rdata %h in the register-port reset, clk_csr edge %0d after rst_csr_n fell",
+                     csr_ack, csr_rdata, csr_fall_edges));
+    end
+    ack_sampled = csr_ack;
+    csr_fall_edges = rst_csr_n ? 0 : csr_fall_edges + 1;
+  end
+
   // Pixel-input model: admission through a registered ready that follows
   // admit_hold, quads retiring a few cycles later
   int   admit_traffic = 0;
@@ -434,6 +464,33 @@ module tb_csr;
       end
       previous = value;
     end
+
+    // rst_csr_n around the acknowledge of a read that the master holds until
+    // the port's reset register is set
+    write_register(16'h010, 32'h5EED_0B0E);
+    reset_read_value = 32'h5EED_0B0E;
+    for (int trial = 0; trial < 24; trial++) begin
+      reset_read_check = 1'b1;
+      csr_req  = 1'b1;
+      csr_we   = 1'b0;
+      csr_addr = 16'h010;
+      repeat (trial % 12) csr_edge();
+      #(0.7 * (trial / 12));
+      rst_csr_n = 1'b0;
+      repeat (3) csr_edge();
+      csr_req = 1'b0;
+      repeat (6) csr_edge();
+      rst_csr_n = 1'b1;
+      reset_read_check = 1'b0;
+      repeat (2) csr_edge();
+      expect_register(16'h010, 32'h5EED_0B0E, "BUMP_BASE after a register-port reset at its acknowledge");
+    end
+    $display("register-port resets at a held read: acknowledges first seen at edges 0 to 2: %0d %0d %0d, held at 2: %0d",
+             reset_acks[0], reset_acks[1], reset_acks[2], held_acks);
+    for (int k = 0; k < 3; k++) begin
+      if (reset_acks[k] == 0) fail($sformatf("no acknowledge first seen at edge %0d after rst_csr_n fell", k));
+    end
+    if (held_acks == 0) fail("no acknowledge held to the edge before the register-port reset");
 
     // Traffic after everything
     write_register(16'h024, 32'h0000_0344);

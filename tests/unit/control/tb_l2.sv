@@ -122,6 +122,29 @@ module tb_l2;
   int           alternations = 0;
   logic         rst_seen = 1'b0;
 
+  // Unit reset from the third rising edge after rst_n falls: l2_req_valid and
+  // l2_rsp_ready low from then on. Transfers at the three edges before are
+  // counted by edge, and so are handshakes still high at the last of them.
+  int fall_edges = 0;
+  int reset_requests [3] = '{0, 0, 0};
+  int reset_beats [3] = '{0, 0, 0};
+  int request_waiting = 0;
+  int return_ready = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n && fall_edges < 3) begin
+      if (l2_req_valid && l2_req_ready) reset_requests[fall_edges]++;
+      if (l2_rsp_valid && l2_rsp_ready) reset_beats[fall_edges]++;
+      if (fall_edges == 2 && l2_req_valid && !l2_req_ready) request_waiting++;
+      if (fall_edges == 2 && l2_rsp_ready && !l2_rsp_valid) return_ready++;
+    end
+    if (rst && (rst_n || fall_edges >= 3) && (l2_req_valid || l2_rsp_ready)) begin
+      fail($sformatf("l2_req_valid %b, l2_rsp_ready %b in the unit reset, rising edge %0d after rst_n fell",
+                     l2_req_valid, l2_rsp_ready, fall_edges));
+    end
+    fall_edges = rst_n ? 0 : fall_edges + 1;
+  end
+
   always @(posedge clk) begin
     edge_count++;
     rst_seen <= rst;
@@ -227,6 +250,37 @@ module tb_l2;
     end
   endtask
 
+  // rst_n in random traffic with back-pressure; the L2 side is reset with the
+  // unit, so the model drops what is outstanding
+  task automatic reset_in_traffic(input int delay);
+    c1_left = 1000;
+    c2_left = 1000;
+    repeat (delay) @(posedge clk);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    while (!rst) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    c1_left = 0;
+    c2_left = 0;
+    c1_req_valid <= 1'b0;
+    c2_req_valid <= 1'b0;
+    l2_rsp_valid <= 1'b0;
+    l2_lines.delete();
+    fill_route.delete();
+    fill_expect.delete();
+    fill_beat_expect.delete();
+    outstanding = 0;
+    return_beat = 0;
+    request_held = 1'b0;
+    phase_one_due = 1'b0;
+    repeat (14) @(posedge clk);
+    @(negedge clk);
+    rst_n <= 1'b1;
+    repeat (3) @(posedge clk);
+  endtask
+
   initial begin
     repeat (20) @(posedge clk);
     @(negedge clk);
@@ -264,6 +318,27 @@ module tb_l2;
       fail("root gate open when idle");
     end
     $display("max outstanding %0d, %0d c1 and %0d c2 requests", max_outstanding, c1_sent, c2_sent);
+
+    // Resets in traffic: every handshake low in the unit reset, and transfers
+    // at each of the three edges before it seen at least once
+    quads_in_flight <= 6'd3;
+    source_rate = 90;
+    l2_ready_rate = 60;
+    for (int trial = 0; trial < 40; trial++) begin
+      l2_return_rate = trial % 2 == 0 ? 70 : 20;
+      reset_in_traffic(10 + int'($urandom % 30));
+    end
+    $display("resets in traffic: requests %0d %0d %0d and return beats %0d %0d %0d at the three edges before the unit reset",
+             reset_requests[0], reset_requests[1], reset_requests[2], reset_beats[0], reset_beats[1], reset_beats[2]);
+    $display("%0d requests waiting and %0d ready returns at the last of them", request_waiting, return_ready);
+    for (int k = 0; k < 3; k++) begin
+      if (reset_requests[k] == 0) fail($sformatf("no request transferred at edge %0d after rst_n fell", k));
+      if (reset_beats[k] == 0) fail($sformatf("no return beat taken at edge %0d after rst_n fell", k));
+    end
+    if (request_waiting == 0 || return_ready == 0) begin
+      fail("no handshake high at the last edge before the unit reset");
+    end
+    run(40, 40);
 
     if (errors == 0) begin
       $display("PASS tb_l2");

@@ -39,6 +39,7 @@ module tb_pix_in;
   int errors = 0;
   int cycle = 0;
   int random_ready = 1;
+  bit steady = 1'b0;
   int error_pulses = 0;
 
   // Beats waiting to be sent and pixels expected on px
@@ -67,13 +68,29 @@ module tb_pix_in;
   // Driver, changes inputs away from the rising edge
   always @(negedge clk) begin
     cycle <= cycle + 1;
-    pix_in_valid <= send_queue.size() != 0 && ($urandom % 8 != 0);
+    pix_in_valid <= send_queue.size() != 0 && (steady || $urandom % 8 != 0);
     if (send_queue.size() != 0) begin
       pix_in_data <= send_queue[0];
     end
     if (random_ready != 0) begin
       px_ready <= ($urandom % 4) != 0;
     end
+  end
+
+  // Unit reset from the third rising edge after rst_n falls: pix_in_ready low
+  // from then on, beats still taken at the three edges before
+  int fall_edges = 0;
+  int reset_beats = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n && fall_edges < 3 && pix_in_valid && pix_in_ready) begin
+      reset_beats++;
+    end
+    if (rst && (rst_n || fall_edges >= 3) && pix_in_ready) begin
+      $display("ERROR: pix_in_ready high in the unit reset, rising edge %0d after rst_n fell", fall_edges);
+      errors++;
+    end
+    fall_edges = rst_n ? 0 : fall_edges + 1;
   end
 
   // Monitor
@@ -212,6 +229,39 @@ module tb_pix_in;
       retire(int'(quads_in_flight));
       wait_cycles(2);
     end
+
+    // rst_n at each beat position of a steady stream, px always ready
+    random_ready = 0;
+    px_ready <= 1'b1;
+    steady = 1'b1;
+    for (int position = 0; position < 4; position++) begin
+      int start;
+      start = accepted_beats;
+      push_quads(6, model_quad);
+      while (accepted_beats - start < 8 || model_beat != 2'(position)) begin
+        @(posedge clk);
+      end
+      reset_beats = 0;
+      @(negedge clk);
+      rst_n <= 1'b0;
+      while (!rst) begin
+        @(posedge clk);
+      end
+      check(reset_beats == 3, $sformatf("position %0d: %0d beats taken in the three edges before the unit reset",
+                                         position, reset_beats));
+      send_queue.delete();
+      wait_cycles(14);
+      expect_queue.delete();
+      model_quad = 5'd0;
+      model_beat = 2'd0;
+      @(negedge clk);
+      rst_n <= 1'b1;
+      wait_cycles(3);
+      check(quads_in_flight == 6'd0, "no quad in flight after reset");
+    end
+    steady = 1'b0;
+    random_ready = 1;
+    error_pulses = 0;
 
     // Reset in mid-stream clears the framing
     push_quads(2, 5'd13);

@@ -47,6 +47,7 @@ module tb_rob;
   int          max_latency = 0;
   int          write_edge [int];
   int          retire_pulses = 0;
+  int          lost_quads = 0;
   logic        retire_due = 1'b0;
 
   function automatic logic [31:0] result_of(input int quad_number, input int pixel);
@@ -95,10 +96,28 @@ module tb_rob;
     pix_out_ready <= ($urandom % 100) < ready_percent;
   end
 
+  // Unit reset from the third rising edge after rst_n falls: pix_out_valid low
+  // from then on, results still given at the three edges before
+  int fall_edges = 0;
+  int reset_pixels = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n && fall_edges < 3 && pix_out_valid && pix_out_ready) begin
+      reset_pixels++;
+    end
+    if (rst && (rst_n || fall_edges >= 3) && pix_out_valid) begin
+      $display("ERROR: pix_out_valid high in the unit reset, rising edge %0d after rst_n fell", fall_edges);
+      errors++;
+    end
+    fall_edges = rst_n ? 0 : fall_edges + 1;
+  end
+
   // Monitor
   always @(posedge clk) begin
     edge_count++;
-    if (!rst) begin
+    if (rst) begin
+      retire_due = 1'b0;
+    end else begin
       if (res_valid && res_ready) begin
         write_edge[pending[chosen]] = edge_count;
         pending.delete(chosen);
@@ -158,6 +177,47 @@ module tb_rob;
     end
   endtask
 
+  // rst_n while pix_out streams from a full queue: the results written before
+  // it are dropped and numbering starts again at quad 0
+  task automatic reset_streaming();
+    int base;
+    order_mode = 1;
+    ready_percent = 0;
+    total_quads += 8;
+    while (next_quad < total_quads || staged.size() != 0 || pending.size() != 0) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+    ready_percent = 100;
+    repeat (3) @(posedge clk);
+    reset_pixels = 0;
+    @(negedge clk);
+    rst_n <= 1'b0;
+    while (!rst) begin
+      @(posedge clk);
+    end
+    if (reset_pixels != 3) begin
+      $display("ERROR: %0d results given in the three edges before the unit reset", reset_pixels);
+      errors++;
+    end
+
+    // Model back to an empty window, quad numbers on a multiple of 32
+    base = (total_quads + 31) / 32 * 32;
+    lost_quads = base - retire_pulses;
+    total_quads = base;
+    next_quad = base;
+    out_count = base * 4;
+    window_quads = 0;
+    staged.delete();
+    staged_at.delete();
+    pending.delete();
+    quads_in_flight <= 6'd0;
+    repeat (14) @(posedge clk);
+    @(negedge clk);
+    rst_n <= 1'b1;
+    repeat (3) @(posedge clk);
+  endtask
+
   initial begin
     repeat (20) @(posedge clk);
     @(negedge clk);
@@ -184,13 +244,18 @@ module tb_rob;
     run(100, 0, 30);
     run(20, 1, 100);
 
+    for (int trial = 0; trial < 3; trial++) begin
+      reset_streaming();
+      run(12, 0, 70);
+    end
+
     $display("%0d reads held back by a write to the same word", conflicts);
     if (conflicts == 0) begin
       $display("ERROR: no read met a write to its word");
       errors++;
     end
-    if (retire_pulses != total_quads) begin
-      $display("ERROR: %0d retire pulses for %0d quads", retire_pulses, total_quads);
+    if (retire_pulses + lost_quads != total_quads) begin
+      $display("ERROR: %0d retire pulses for %0d quads, %0d lost in resets", retire_pulses, total_quads, lost_quads);
       errors++;
     end
     if (errors == 0) begin
