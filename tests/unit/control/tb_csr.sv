@@ -107,6 +107,7 @@ module tb_csr;
   bit          reset_read_check = 1'b0;
   logic [31:0] reset_read_value = '0;
   logic        ack_sampled = 1'b0;
+  bit          ack_forbidden = 1'b0;
 
   always @(posedge clk_csr) begin
     if (!rst_csr_n && csr_fall_edges < 3 && csr_ack && reset_read_check) begin
@@ -124,8 +125,35 @@ module tb_csr;
       fail($sformatf("csr_ack %b, csr_rdata %h in the register-port reset, clk_csr edge %0d after rst_csr_n fell",
                      csr_ack, csr_rdata, csr_fall_edges));
     end
+    if (ack_forbidden && csr_ack) begin
+      fail("csr_ack for a write cancelled by both resets");
+    end
     ack_sampled = csr_ack;
     csr_fall_edges = rst_csr_n ? 0 : csr_fall_edges + 1;
+  end
+
+  // Performs of the MATRIX1 write that both resets meet, by clk edge after rst_n fell
+  int core_fall_edges = 0;
+  int watched_performs = 0;
+  int late_performs = 0;
+  int reset_performs [3] = '{0, 0, 0};
+  bit core_reset_seen = 1'b0;
+  int port_requests = 0;
+
+  always @(posedge clk) begin
+    if (!rst && dut.u_core.perform && dut.u_core.access_write && dut.u_core.access_word == 14'h00D &&
+        dut.u_core.access_data == 32'hDE3D_C09D) begin
+      watched_performs++;
+      if (core_reset_seen) begin
+        late_performs++;
+      end else if (!rst_n && core_fall_edges < 3) begin
+        reset_performs[core_fall_edges]++;
+      end
+    end
+    if (rst) begin
+      core_reset_seen = 1'b1;
+    end
+    core_fall_edges = rst_n ? 0 : core_fall_edges + 1;
   end
 
   // Pixel-input model: admission through a registered ready that follows
@@ -226,6 +254,85 @@ module tb_csr;
 
   task automatic wait_core_idle();
     repeat (8) @(posedge clk);
+  endtask
+
+  // Both resets meet a write of 0xDE3D_C09D to MATRIX1. rst_n falls at a chosen
+  // clk_csr phase and is held 16 clk cycles. The write is raised write_at ns
+  // after that (before it when negative) or when the core is held_cycles clk
+  // edges past its synchronized request. rst_csr_n falls port_at ns after rst_n,
+  // is held 8 clk_csr cycles, and the master drops its request with it. After
+  // both resets MATRIX1 holds its reset value and a fresh access works.
+  task automatic both_resets_write(input real phase, input real write_at, input int held_cycles, input real port_at,
+                                   input int quads, input bit cancelled);
+    int    performs_before;
+    string label;
+    label = held_cycles >= 0 ? $sformatf("rst_n %0d clk edges after the request reached the core", held_cycles) :
+                               $sformatf("write raised at %0.2f ns", write_at);
+    label = $sformatf("%s, rst_csr_n at %0.2f ns, clk_csr phase %0.1f ns", label, port_at, phase);
+    performs_before = watched_performs;
+    core_reset_seen = 1'b0;
+    quads_in_flight = 6'(quads);
+    @(posedge clk_csr);
+    #(phase);
+    if (held_cycles >= 0 || write_at < 0.0) begin
+      csr_req   = 1'b1;
+      csr_we    = 1'b1;
+      csr_addr  = 16'h034;
+      csr_wdata = 32'hDE3D_C09D;
+      ack_forbidden = cancelled;
+      if (held_cycles >= 0) begin
+        while (!dut.request_sync) begin
+          @(posedge clk);
+        end
+        repeat (held_cycles) @(posedge clk);
+        @(negedge clk);
+      end else begin
+        #(-write_at);
+      end
+    end
+    if (write_at < 0.0 && dut.u_core.state != 2'd1) begin
+      fail({label, ": write not pending in the core when rst_n fell"});
+    end
+    fork
+      begin
+        rst_n = 1'b0;
+        #(16 * 0.889);
+        rst_n = 1'b1;
+      end
+      begin
+        if (held_cycles < 0 && write_at >= 0.0) begin
+          #(write_at);
+          csr_req   = 1'b1;
+          csr_we    = 1'b1;
+          csr_addr  = 16'h034;
+          csr_wdata = 32'hDE3D_C09D;
+          ack_forbidden = cancelled;
+          #(port_at - write_at);
+        end else begin
+          #(port_at);
+        end
+        rst_csr_n = 1'b0;
+        csr_req = 1'b0;
+        if (dut.request) begin
+          port_requests++;
+        end
+        #(8 * 4.0);
+        rst_csr_n = 1'b1;
+      end
+      begin
+        wait (rst);
+        @(posedge clk);
+        quads_in_flight <= 6'd0;
+      end
+    join
+    repeat (12) csr_edge();
+    ack_forbidden = 1'b0;
+    if (cancelled && watched_performs != performs_before) begin
+      fail({label, ": cancelled write performed"});
+    end
+    expect_register(16'h034, 32'h1000_0000, {label, ": MATRIX1 after both resets"});
+    write_register(16'h034, 32'h0000_1000 + 32'(held_cycles + 1));
+    expect_register(16'h034, 32'h0000_1000 + 32'(held_cycles + 1), "MATRIX1 written after both resets");
   endtask
 
   initial begin
@@ -491,6 +598,36 @@ module tb_csr;
       if (reset_acks[k] == 0) fail($sformatf("no acknowledge first seen at edge %0d after rst_csr_n fell", k));
     end
     if (held_acks == 0) fail("no acknowledge held to the edge before the register-port reset");
+
+    // Both resets over a write raised during the core reset, and before it
+    // while quads are in flight: cancelled, no csr_ack
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int step = 0; step <= 8; step++) begin
+        real port_at;
+        port_at = 2.0 + 0.5 * step;
+        both_resets_write(0.3 + phase, port_at - 1.5 < 3.5 ? port_at - 1.5 : 3.5, -1, port_at, 0, 1'b1);
+      end
+      both_resets_write(0.3 + phase, 3.5, -1, 6.1, 0, 1'b1);
+      both_resets_write(0.3 + phase, -12.0, -1, 1.0 + phase * 1.5, 1, 1'b1);
+    end
+
+    $display("%0d of 44 cancelled writes requested to the core when rst_csr_n fell", port_requests);
+    if (port_requests < 20) fail("too few writes reached the core before rst_csr_n fell");
+
+    // Both resets just after the core performed the write: performed once at
+    // most, never again after the resets
+    late_performs = 0;
+    for (int held = 0; held < 8; held++) begin
+      for (int step = 0; step < 3; step++) begin
+        both_resets_write(0.3 + step, 0.0, held, 2.0 + 2.0 * step, 0, 1'b0);
+      end
+    end
+    $display("writes performed at clk edges 0 to 2 after rst_n fell: %0d %0d %0d, after the resets: %0d",
+             reset_performs[0], reset_performs[1], reset_performs[2], late_performs);
+    for (int k = 0; k < 3; k++) begin
+      if (reset_performs[k] == 0) fail($sformatf("no write performed at edge %0d after rst_n fell", k));
+    end
+    if (late_performs != 0) fail($sformatf("%0d writes performed after both resets", late_performs));
 
     // Traffic after everything
     write_register(16'h024, 32'h0000_0344);
