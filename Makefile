@@ -25,12 +25,13 @@ model:
 sim:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/sim
 
-# Unit benches
+# Unit benches, the top-level reset run and the reference model
 unit:
 	bash tests/unit/control/run.sh
 	bash tests/unit/datapath/run.sh
 	bash tests/unit/fetch1/run.sh
 	bash tests/unit/fetch2/run.sh
+	bash tests/unit/top/run.sh
 	python3 model/test_tmu_model.py
 
 # Whole sign-off of the level: the flow to GDS, the sign-off command in every

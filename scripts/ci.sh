@@ -1,7 +1,8 @@
 #!/bin/bash
-# Function checks, the reset and latency simulations, the flow through global
-# placement, constraints and taps on the placed database, and the floorplan and
-# scan targets. Each step is counted; the last line gives the totals.
+# Function checks, the unit benches and the top-level reset run, the reset and
+# latency simulations, the flow through global placement, constraints and taps
+# on the placed database, and the floorplan and scan targets. Each step is
+# counted; the last line gives the totals.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -34,6 +35,27 @@ signoff_step() {
 mkdir -p build/ci
 placed=build/flow/results/asap7/tmu/base/3_3_place_gp.odb
 
+# The unit benches, the top-level reset run and the model tests run one after
+# another beside the other steps, on four threads, and are counted at the end.
+unit_runs=(control datapath fetch1 fetch2 top model)
+unit_run() {
+  case $1 in
+    model) python3 model/test_tmu_model.py ;;
+    *) bash "tests/unit/$1/run.sh" ;;
+  esac
+}
+rm -f build/ci/unit_*.status
+(
+  export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+  for run in "${unit_runs[@]}"; do
+    start=$SECONDS
+    unit_run "$run" > "build/ci/unit_$run.out" 2>&1
+    echo $? > "build/ci/unit_$run.status"
+    echo "$run: $((SECONDS - start)) s" >> "build/ci/unit_$run.out"
+  done
+) &
+unit_pid=$!
+
 step "function: lock, design, bench, coverage, mutants" \
   signoff_step build/ci/function.log signoff/tmu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
 step "four-state reset simulation" \
@@ -46,6 +68,12 @@ step "constraints and taps on the placed database" \
   signoff_step build/ci/early.log signoff/tmu.toml --early "$placed" -j 8
 step "floorplan and scan targets" \
   make floorplan-check FLOORPLAN_CHECK_DB="$placed"
+
+wait $unit_pid
+for run in "${unit_runs[@]}"; do
+  tail -n 30 "build/ci/unit_$run.out" 2> /dev/null
+  step "unit: $run" test "$(cat "build/ci/unit_$run.status" 2> /dev/null)" = 0
+done
 
 echo
 for name in "${failures[@]}"; do
