@@ -24,7 +24,9 @@ eco-src:
 eco-sim: eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench -j $(ECO_JOBS) --out build/signoff/eco-sim
 
-# Unit benches of the changed units and the reference model, patched
+# Unit benches of the changed units, the top-level reset run and the reference
+# model, patched
 eco-unit: eco-src
 	BUILD=$(ROOT)/build/eco/unit bash $(ECO_SRC)/tests/unit/control/run.sh tb_csr tb_l2
+	BUILD=$(ROOT)/build/eco/top DESIGN_JSON=$(ECO_SRC)/design.json bash tests/unit/top/run.sh
 	python3 $(ECO_SRC)/model/test_tmu_model.py

@@ -1,6 +1,6 @@
 --- a/rtl/tmu.sv
 +++ b/rtl/tmu.sv
-@@ -207,6 +207,8 @@
+@@ -216,6 +216,8 @@
    logic         fill_phase;
    logic         fill_last;
    logic [255:0] fill_data;
@@ -9,7 +9,7 @@
  
    // Units, in pipeline order
    tmu_pix_in u_pix_in (
-@@ -481,7 +483,9 @@
+@@ -493,7 +495,9 @@
      .fill_beat       (fill_beat),
      .fill_phase      (fill_phase),
      .fill_last       (fill_last),
@@ -20,7 +20,7 @@
    );
  
    tmu_csr u_csr (
-@@ -498,6 +502,8 @@
+@@ -512,6 +516,8 @@
      .csr_rdata          (csr_rdata),
      .quads_in_flight    (quads_in_flight),
      .sequence_error_set (sequence_error_set),
@@ -31,7 +31,7 @@
      .bump_log2w         (bump_log2w),
 --- a/rtl/tmu_csr.sv
 +++ b/rtl/tmu_csr.sv
-@@ -15,6 +15,8 @@
+@@ -17,6 +17,8 @@
  
    input  logic [5:0]  quads_in_flight,
    input  logic        sequence_error_set,
@@ -40,7 +40,7 @@
    output logic        admit_hold,
  
    output logic [31:0] bump_base,
-@@ -87,6 +89,8 @@
+@@ -91,6 +93,8 @@
      .read_data          (read_data),
      .quads_in_flight    (quads_in_flight),
      .sequence_error_set (sequence_error_set),
@@ -51,7 +51,7 @@
      .bump_log2w         (bump_log2w),
 --- a/rtl/tmu_csr_core.sv
 +++ b/rtl/tmu_csr_core.sv
-@@ -18,6 +18,8 @@
+@@ -19,6 +19,8 @@
  
    input  logic [5:0]  quads_in_flight,
    input  logic        sequence_error_set,
@@ -60,7 +60,7 @@
    output logic        admit_hold,
  
    output logic [31:0] bump_base,
-@@ -43,6 +45,7 @@
+@@ -44,6 +46,7 @@
    // Register words (byte address / 4)
    localparam logic [13:0] WORD_ID          = 14'h000;
    localparam logic [13:0] WORD_STATUS      = 14'h001;
@@ -68,7 +68,7 @@
    localparam logic [13:0] WORD_BUMP_BASE   = 14'h004;
    localparam logic [13:0] WORD_BUMP_FORMAT = 14'h005;
    localparam logic [13:0] WORD_ENV_BASE    = 14'h008;
-@@ -51,7 +54,7 @@
+@@ -52,7 +55,7 @@
    localparam logic [13:0] WORD_MATRIX1     = 14'h00D;
    localparam logic [13:0] WORD_LUMINANCE   = 14'h00E;
  
@@ -77,7 +77,7 @@
  
    function automatic logic [3:0] clamp_log2(input logic [3:0] value);
      if (value < 4'd2) begin
-@@ -238,6 +241,34 @@
+@@ -242,6 +245,34 @@
      end
    end
  
@@ -112,7 +112,7 @@
    // Read data, left out of the reset
    logic [31:0] read_value;
  
-@@ -245,6 +276,7 @@
+@@ -249,6 +280,7 @@
      case (access_word)
        WORD_ID:          read_value = ID_VALUE;
        WORD_STATUS:      read_value = {18'd0, quads_in_flight, 7'd0, sequence_error};
@@ -122,7 +122,7 @@
        WORD_ENV_BASE:    read_value = env_base;
 --- a/rtl/tmu_l2.sv
 +++ b/rtl/tmu_l2.sv
-@@ -33,7 +33,10 @@
+@@ -34,7 +34,10 @@
    output logic         fill_beat,
    output logic         fill_phase,
    output logic         fill_last,
@@ -134,7 +134,7 @@
  );
  
    localparam logic [4:0] MAX_OUTSTANDING = 5'd16;
-@@ -131,6 +134,19 @@
+@@ -136,6 +139,19 @@
      end
    end
  

@@ -130,7 +130,7 @@
    real period = 0.889;
    real csr_phase = 1.3;
    int unsigned random_state = 32'h2545_F491;
-@@ -670,6 +672,151 @@
+@@ -680,6 +682,151 @@
      csr_previous_rdata = csr_rdata;
    end
  
@@ -282,7 +282,7 @@
    // register shadow
  
    logic [31:0] shadow [7];
-@@ -710,6 +857,10 @@
+@@ -720,6 +867,10 @@
      mask = '1;
      if ((address & 16'hFFFC) == ADDRESS_ID)
        return ID_VALUE;
@@ -293,7 +293,7 @@
      if ((address & 16'hFFFC) == ADDRESS_STATUS) begin
        if (status_in_flight < 0 || before_reset)
          mask = 32'h1;
-@@ -733,6 +884,15 @@
+@@ -743,6 +894,15 @@
      logic [31:0] mask;
      before_reset = !csr_edge_rst_n || core_resets != csr_edge_core_resets;
      index = register_index(address);
@@ -309,7 +309,7 @@
      if (write) begin
        if (before_reset)
          return;
-@@ -777,6 +937,7 @@
+@@ -787,6 +947,7 @@
      csr_addr = address;
      csr_wdata = value;
      csr_req = 1'b1;
@@ -317,7 +317,7 @@
      csr_active = 1;
      csr_active_write = write;
      if (!write)
-@@ -792,11 +953,16 @@
+@@ -802,11 +963,16 @@
        if (csr_resets != epoch) begin
          csr_active = 0;
          csr_active_write = 0;
@@ -334,7 +334,7 @@
          if (!write) begin
            read_data_known = 1;
            read_data_may_change = 0;
-@@ -1088,6 +1254,51 @@
+@@ -1098,6 +1264,51 @@
      csr_transfer(0, address, '0, data, done, 0, 1, 1, what);
    endtask
  
@@ -386,7 +386,7 @@
    // A quad offered from the first cycle after a core reset ends.
    task automatic core_reset_with_quad(int segment, int index, int cycles = 16);
      core_reset_begin();
-@@ -1235,6 +1446,7 @@
+@@ -1245,6 +1456,7 @@
          push_quad(previous, last, 0, -1, 0, 0, 0, position - 1);
        else
          push_quad(previous, last);
@@ -394,7 +394,7 @@
        wait_input_idle();
        background_start(1, index, REGISTER_ADDRESS[index], segment_register(following, index));
        wait_cycles(40);
-@@ -1246,8 +1458,10 @@
+@@ -1256,8 +1468,10 @@
        background_wait();
        if (write_ack_cycle > pushed && beats_left_at_write_ack == 0)
          report("state write acknowledged only after every following quad was taken");
@@ -405,7 +405,7 @@
      end
  
      // running stream with every fetch hitting, the write issued anywhere in it
-@@ -1268,6 +1482,7 @@
+@@ -1278,6 +1492,7 @@
            push_quad(previous, quad, 0, following);
        wait_cycles(random_range(10, 90));
        write_register(index, segment_register(following, index));
@@ -413,7 +413,7 @@
  
        // Admission stops while the write waits, so the rest of the stream must still be there.
        if (beats_left_at_write_ack == 0)
-@@ -1438,6 +1653,7 @@
+@@ -1448,6 +1663,7 @@
          end
        join
        wait_idle();
@@ -421,7 +421,7 @@
        resync_registers(1);
        apply_state(traffic);
      end
-@@ -1466,6 +1682,7 @@
+@@ -1476,6 +1692,7 @@
        csr_reset_then_read(REGISTER_ADDRESS[(round + 3) % 7]);
        background_wait();
        wait_idle();
@@ -429,7 +429,7 @@
      end
  
      // both together
-@@ -1505,6 +1722,21 @@
+@@ -1515,6 +1732,21 @@
        apply_state(traffic);
      end
  
@@ -451,7 +451,7 @@
      // register-port reset, and both resets, in each clk_csr cycle of a register transfer
      for (int offset = 0; offset < 24; offset++) begin
        bit write;
-@@ -1644,6 +1876,9 @@
+@@ -1654,6 +1886,9 @@
      int hits;
      int parked;
      int accepted;
@@ -461,7 +461,7 @@
      hits = find_segment("hits");
      parked = find_segment("parked");
  
-@@ -1686,14 +1921,63 @@
+@@ -1696,14 +1931,63 @@
  
      // every pixel misses in both caches, output stopped for long stretches
      set_traffic(0, 2, 90, 60, 120, 40, 10);
@@ -526,7 +526,7 @@
                                     16'h0FC, 16'h100, 16'h410, 16'h1010, 16'h8030, 16'hFFFC};
      logic [31:0] patterns [5] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h1234_5678};
      logic [31:0] formats [6] = '{32'h0000_0000, 32'h0000_00F1, 32'h0000_03CC, 32'h0000_01A0, 32'hFFFF_FCBB,
-@@ -1702,6 +1986,11 @@
+@@ -1712,6 +1996,11 @@
      set_traffic(0, 0, 100, 5, 20, 100, 0);
      resync_registers(1);
  
@@ -538,7 +538,7 @@
      // read-only and unmapped
      csr_write(ADDRESS_ID, 32'h0);
      csr_read_expect(ADDRESS_ID, ID_VALUE, "(ID after a write)");
-@@ -1762,6 +2051,19 @@
+@@ -1772,6 +2061,19 @@
      run_segment("reset");
      run_segment("clamped_sizes");
      resync_registers(1);
@@ -558,7 +558,7 @@
    endtask
  
    initial begin
-@@ -1779,6 +2081,7 @@
+@@ -1789,6 +2091,7 @@
      l2.reset_grace = CORE_GRACE;
      l2.drive_delay = DRIVE;
      load_cases();
@@ -566,7 +566,7 @@
      power_on();
      case (test_name)
        "workload": test_workload();
-@@ -1801,6 +2104,8 @@
+@@ -1811,6 +2114,8 @@
      if (pixels_in != pixels_out + 0 && core_resets == 0)
        report($sformatf("%0d pixels in, %0d out", pixels_in, pixels_out));
      $display("FIGURE cycles %0d", cycle);
@@ -704,7 +704,7 @@
    logic        admit_hold;
    logic [31:0] bump_base;
    logic [3:0]  bump_log2w;
-@@ -184,6 +186,72 @@
+@@ -245,6 +247,72 @@
      end
    endtask
  
@@ -777,7 +777,7 @@
    task automatic core_reset(input int cycles);
      @(negedge clk);
      rst_n = 1'b0;
-@@ -209,7 +277,7 @@
+@@ -349,7 +417,7 @@
      repeat (6) csr_edge();
  
      // Reset values and the ID
@@ -786,7 +786,7 @@
      expect_register(16'h004, 32'h0000_0000, "STATUS");
      expect_register(16'h010, 32'h0000_0000, "BUMP_BASE");
      expect_register(16'h014, 32'h0000_0022, "BUMP_FORMAT");
-@@ -240,7 +308,7 @@
+@@ -380,7 +448,7 @@
      expect_register(16'h034, 32'h9ABC_DEF0, "MATRIX1");
      expect_register(16'h038, 32'h0F00_0800, "LUMINANCE");
      expect_register(16'h03C, 32'h0000_0000, "unmapped after write");
@@ -795,9 +795,9 @@
      if (bump_base !== 32'hDEAD_BEEF || bump_log2w !== 4'd2 || bump_log2h !== 4'd11 ||
          bump_clamp_s !== 1'b1 || bump_clamp_t !== 1'b1 || env_log2w !== 4'd5 || env_log2h !== 4'd2 ||
          env_clamp_s !== 1'b1 || env_clamp_t !== 1'b0 || m00 !== 16'h5678 || m01 !== 16'h1234 ||
-@@ -432,6 +500,87 @@
-       previous = value;
+@@ -629,6 +697,87 @@
      end
+     if (late_performs != 0) fail($sformatf("%0d writes performed after both resets", late_performs));
  
 +    // Line fetches: reset value, both fields to saturation and on, clear from saturation
 +    read_fetches(32'h0000_0000, "FETCHES at reset");
@@ -883,7 +883,7 @@
      // Traffic after everything
      write_register(16'h024, 32'h0000_0344);
      expect_register(16'h024, 32'h0000_0344, "ENV_FORMAT at the end");
-@@ -445,7 +594,7 @@
+@@ -642,7 +791,7 @@
    end
  
    initial begin
@@ -903,7 +903,7 @@
  
    always #0.5 clk = ~clk;
  
-@@ -110,11 +112,22 @@
+@@ -121,6 +123,9 @@
    int           last_cache = -1;
    int           alternations = 0;
    logic         rst_seen = 1'b0;
@@ -911,7 +911,9 @@
 +  int           bump_fetches = 0;
 +  int           env_fetches = 0;
  
-   always @(posedge clk) begin
+   // Unit reset from the third rising edge after rst_n falls: l2_req_valid and
+   // l2_rsp_ready low from then on. Transfers at the three edges before are
+@@ -149,6 +154,14 @@
      edge_count++;
      rst_seen <= rst;
      l2_rsp_ready_seen = 1'b0;
@@ -926,7 +928,7 @@
      if (rst) begin
        if (rst_seen && (l2_req_valid || l2_rsp_ready || c1_req_ready || c2_req_ready)) begin
          fail("valid or ready high in reset");
-@@ -147,6 +160,7 @@
+@@ -181,6 +194,7 @@
            int cache;
            cache = route_of[l2_req_data][6];
            if (cache == 0) c1_grants++; else c2_grants++;
@@ -934,10 +936,10 @@
            if (last_cache >= 0 && cache != last_cache) alternations++;
            last_cache = cache;
          end
-@@ -253,6 +267,10 @@
-       fail("root gate open when idle");
+@@ -339,6 +353,10 @@
+       fail("no handshake high at the last edge before the unit reset");
      end
-     $display("max outstanding %0d, %0d c1 and %0d c2 requests", max_outstanding, c1_sent, c2_sent);
+     run(40, 40);
 +    if (bump_fetches != c1_grants || env_fetches != c2_grants) begin
 +      fail($sformatf("%0d and %0d fetch events for %0d and %0d transfers", bump_fetches, env_fetches, c1_grants,
 +                     c2_grants));
