@@ -777,7 +777,7 @@
    task automatic core_reset(input int cycles);
      @(negedge clk);
      rst_n = 1'b0;
-@@ -349,7 +417,7 @@
+@@ -347,7 +415,7 @@
      repeat (6) csr_edge();
  
      // Reset values and the ID
@@ -786,7 +786,7 @@
      expect_register(16'h004, 32'h0000_0000, "STATUS");
      expect_register(16'h010, 32'h0000_0000, "BUMP_BASE");
      expect_register(16'h014, 32'h0000_0022, "BUMP_FORMAT");
-@@ -380,7 +448,7 @@
+@@ -378,7 +446,7 @@
      expect_register(16'h034, 32'h9ABC_DEF0, "MATRIX1");
      expect_register(16'h038, 32'h0F00_0800, "LUMINANCE");
      expect_register(16'h03C, 32'h0000_0000, "unmapped after write");
@@ -795,7 +795,7 @@
      if (bump_base !== 32'hDEAD_BEEF || bump_log2w !== 4'd2 || bump_log2h !== 4'd11 ||
          bump_clamp_s !== 1'b1 || bump_clamp_t !== 1'b1 || env_log2w !== 4'd5 || env_log2h !== 4'd2 ||
          env_clamp_s !== 1'b1 || env_clamp_t !== 1'b0 || m00 !== 16'h5678 || m01 !== 16'h1234 ||
-@@ -629,6 +697,87 @@
+@@ -624,6 +692,87 @@
      end
      if (late_performs != 0) fail($sformatf("%0d writes performed after both resets", late_performs));
  
@@ -883,7 +883,7 @@
      // Traffic after everything
      write_register(16'h024, 32'h0000_0344);
      expect_register(16'h024, 32'h0000_0344, "ENV_FORMAT at the end");
-@@ -642,7 +791,7 @@
+@@ -637,7 +786,7 @@
    end
  
    initial begin
@@ -911,9 +911,9 @@
 +  int           bump_fetches = 0;
 +  int           env_fetches = 0;
  
-   // Unit reset from the third rising edge after rst_n falls: l2_req_valid and
-   // l2_rsp_ready low from then on. Transfers at the three edges before are
-@@ -149,6 +154,14 @@
+   // Handshakes at reset
+   // The unit reset register is set at edge 2 after rst_n falls. Transfers at
+@@ -150,6 +155,14 @@
      edge_count++;
      rst_seen <= rst;
      l2_rsp_ready_seen = 1'b0;
@@ -928,7 +928,7 @@
      if (rst) begin
        if (rst_seen && (l2_req_valid || l2_rsp_ready || c1_req_ready || c2_req_ready)) begin
          fail("valid or ready high in reset");
-@@ -181,6 +194,7 @@
+@@ -182,6 +195,7 @@
            int cache;
            cache = route_of[l2_req_data][6];
            if (cache == 0) c1_grants++; else c2_grants++;

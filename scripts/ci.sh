@@ -35,8 +35,7 @@ signoff_step() {
 mkdir -p build/ci
 placed=build/flow/results/asap7/tmu/base/3_3_place_gp.odb
 
-# The unit benches, the top-level reset run and the model tests run one after
-# another beside the other steps, on four threads, and are counted at the end.
+# Unit runs, in the background on four threads and counted at the end
 unit_runs=(control datapath fetch1 fetch2 top model)
 unit_run() {
   case $1 in

@@ -42,8 +42,7 @@ module tb_csr;
   end
   always #2.0 clk_csr = ~clk_csr;
 
-  // Reset paths: synchronizer, then one flop per unit. rst_csr_n is also
-  // synchronized into clk for the core's access control.
+  // Reset paths: synchronizer, then one flop per unit
   logic core_reset_sync;
   logic rst_csr_ahead;
   logic port_in_reset;
@@ -98,9 +97,10 @@ module tb_csr;
     data_before = csr_rdata;
   end
 
-  // Register-port reset from the third clk_csr edge after rst_csr_n falls:
-  // csr_ack and csr_rdata low from then on. An acknowledge first seen at one
-  // of the three edges before completes its read with reset_read_value.
+  // csr_ack at reset
+  // The port's reset register is set at clk_csr edge 2 after rst_csr_n falls.
+  // A read acknowledged at edges 0 to 2 completes, and csr_ack and csr_rdata are
+  // low from edge 3.
   int          csr_fall_edges = 0;
   int          reset_acks [3] = '{0, 0, 0};
   int          held_acks = 0;
@@ -132,7 +132,7 @@ module tb_csr;
     csr_fall_edges = rst_csr_n ? 0 : csr_fall_edges + 1;
   end
 
-  // Performs of the MATRIX1 write that both resets meet, by clk edge after rst_n fell
+  // Performs of the watched write
   int core_fall_edges = 0;
   int watched_performs = 0;
   int late_performs = 0;
@@ -256,12 +256,10 @@ module tb_csr;
     repeat (8) @(posedge clk);
   endtask
 
-  // Both resets meet a write of 0xDE3D_C09D to MATRIX1. rst_n falls at a chosen
-  // clk_csr phase and is held 16 clk cycles. The write is raised write_at ns
-  // after that (before it when negative) or when the core is held_cycles clk
-  // edges past its synchronized request. rst_csr_n falls port_at ns after rst_n,
-  // is held 8 clk_csr cycles, and the master drops its request with it. After
-  // both resets MATRIX1 holds its reset value and a fresh access works.
+  // Both resets over a write to MATRIX1
+  // The write is raised write_at ns after rst_n falls (before it when negative),
+  // or rst_n falls held_cycles clk edges after the core sees the request. The
+  // master drops its request when rst_csr_n falls.
   task automatic both_resets_write(input real phase, input real write_at, input int held_cycles, input real port_at,
                                    input int quads, input bit cancelled);
     int    performs_before;
@@ -572,8 +570,7 @@ module tb_csr;
       previous = value;
     end
 
-    // rst_csr_n around the acknowledge of a read that the master holds until
-    // the port's reset register is set
+    // Port reset at a held read
     write_register(16'h010, 32'h5EED_0B0E);
     reset_read_value = 32'h5EED_0B0E;
     for (int trial = 0; trial < 24; trial++) begin
@@ -599,8 +596,7 @@ module tb_csr;
     end
     if (held_acks == 0) fail("no acknowledge held to the edge before the register-port reset");
 
-    // Both resets over a write raised during the core reset, and before it
-    // while quads are in flight: cancelled, no csr_ack
+    // Both resets over a pending write
     for (int phase = 0; phase < 4; phase++) begin
       for (int step = 0; step <= 8; step++) begin
         real port_at;
@@ -614,8 +610,7 @@ module tb_csr;
     $display("%0d of 44 cancelled writes requested to the core when rst_csr_n fell", port_requests);
     if (port_requests < 20) fail("too few writes reached the core before rst_csr_n fell");
 
-    // Both resets just after the core performed the write: performed once at
-    // most, never again after the resets
+    // Both resets around a performed write
     late_performs = 0;
     for (int held = 0; held < 8; held++) begin
       for (int step = 0; step < 3; step++) begin

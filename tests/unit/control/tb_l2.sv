@@ -30,7 +30,7 @@ module tb_l2;
 
   always #0.5 clk = ~clk;
 
-  // Reset path as in the top: two-flop synchronizer, then the unit's own flop
+  // Reset synchronizer and unit reset flop
   logic reset_meta = 1'b1;
   logic rst_ahead = 1'b1;
   logic rst = 1'b1;
@@ -122,9 +122,10 @@ module tb_l2;
   int           alternations = 0;
   logic         rst_seen = 1'b0;
 
-  // Unit reset from the third rising edge after rst_n falls: l2_req_valid and
-  // l2_rsp_ready low from then on. Transfers at the three edges before are
-  // counted by edge, and so are handshakes still high at the last of them.
+  // Handshakes at reset
+  // The unit reset register is set at edge 2 after rst_n falls. Transfers at
+  // edges 0 to 2 are counted by edge, and l2_req_valid and l2_rsp_ready are low
+  // from edge 3.
   int fall_edges = 0;
   int reset_requests [3] = '{0, 0, 0};
   int reset_beats [3] = '{0, 0, 0};
@@ -250,8 +251,8 @@ module tb_l2;
     end
   endtask
 
-  // rst_n in random traffic with back-pressure; the L2 side is reset with the
-  // unit, so the model drops what is outstanding
+  // Reset in traffic
+  // The L2 side is reset with the unit, so the model drops what is outstanding.
   task automatic reset_in_traffic(input int delay);
     c1_left = 1000;
     c2_left = 1000;
@@ -319,8 +320,7 @@ module tb_l2;
     end
     $display("max outstanding %0d, %0d c1 and %0d c2 requests", max_outstanding, c1_sent, c2_sent);
 
-    // Resets in traffic: every handshake low in the unit reset, and transfers
-    // at each of the three edges before it seen at least once
+    // Resets in traffic
     quads_in_flight <= 6'd3;
     source_rate = 90;
     l2_ready_rate = 60;

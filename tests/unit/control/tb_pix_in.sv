@@ -23,7 +23,7 @@ module tb_pix_in;
 
   always #0.5 clk = ~clk;
 
-  // Reset path as in the top: two-flop synchronizer, then the unit's own flop
+  // Reset synchronizer and unit reset flop
   logic reset_meta = 1'b1;
   logic rst_ahead = 1'b1;
   logic rst = 1'b1;
@@ -77,8 +77,9 @@ module tb_pix_in;
     end
   end
 
-  // Unit reset from the third rising edge after rst_n falls: pix_in_ready low
-  // from then on, beats still taken at the three edges before
+  // Handshake at reset
+  // The unit reset register is set at edge 2 after rst_n falls. Beats are still
+  // taken at edges 0 to 2, and pix_in_ready is low from edge 3.
   int fall_edges = 0;
   int reset_beats = 0;
 
@@ -230,7 +231,7 @@ module tb_pix_in;
       wait_cycles(2);
     end
 
-    // rst_n at each beat position of a steady stream, px always ready
+    // Reset in a steady stream
     random_ready = 0;
     px_ready <= 1'b1;
     steady = 1'b1;

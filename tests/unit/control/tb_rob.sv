@@ -18,7 +18,7 @@ module tb_rob;
 
   always #0.5 clk = ~clk;
 
-  // Reset path as in the top: two-flop synchronizer, then the unit's own flop
+  // Reset synchronizer and unit reset flop
   logic reset_meta = 1'b1;
   logic rst_ahead = 1'b1;
   logic rst = 1'b1;
@@ -96,8 +96,9 @@ module tb_rob;
     pix_out_ready <= ($urandom % 100) < ready_percent;
   end
 
-  // Unit reset from the third rising edge after rst_n falls: pix_out_valid low
-  // from then on, results still given at the three edges before
+  // Handshake at reset
+  // The unit reset register is set at edge 2 after rst_n falls. Results are
+  // still given at edges 0 to 2, and pix_out_valid is low from edge 3.
   int fall_edges = 0;
   int reset_pixels = 0;
 
@@ -177,8 +178,8 @@ module tb_rob;
     end
   endtask
 
-  // rst_n while pix_out streams from a full queue: the results written before
-  // it are dropped and numbering starts again at quad 0
+  // Reset while pix_out streams
+  // The results left in the buffer are dropped, and quad numbers start again at 0.
   task automatic reset_streaming();
     int base;
     order_mode = 1;
@@ -201,7 +202,7 @@ module tb_rob;
       errors++;
     end
 
-    // Model back to an empty window, quad numbers on a multiple of 32
+    // Model restart on a multiple of 32 quads
     base = (total_quads + 31) / 32 * 32;
     lost_quads = base - retire_pulses;
     total_quads = base;

@@ -85,8 +85,9 @@ module tb_tmu_resets;
     end
   endtask
 
-  // Handshake outputs, sampled at rising edges: low from the third edge after a
-  // reset falls until the third edge after it rises
+  // Handshake outputs in reset
+  // They are low from the third rising edge after a reset falls to the third
+  // after it rises.
   int  core_fall_edges = 0;
   int  core_rise_edges = 3;
   int  csr_fall_edges = 0;
@@ -122,7 +123,7 @@ module tb_tmu_resets;
     end
   end
 
-  // Four-phase access, changed just after a clk_csr edge
+  // Register access
   task automatic access(input logic write, input logic [15:0] address, input logic [31:0] data,
                         output logic [31:0] read_value);
     int guard = 0;
@@ -150,10 +151,9 @@ module tb_tmu_resets;
     end
   endtask
 
-  // rst_n falls phase ns after a clk_csr edge and is held 16 clk cycles. The
-  // write to MATRIX1 is raised 3.5 ns later, or 1.5 ns before rst_csr_n when
-  // that falls sooner. rst_csr_n falls port_at ns after rst_n and is held 8
-  // clk_csr cycles, and the master drops its request with it.
+  // Both resets over a write to MATRIX1
+  // The write is raised 3.5 ns after rst_n falls, or 1.5 ns before rst_csr_n
+  // when that is sooner, and the master drops it when rst_csr_n falls.
   task automatic trial(input real phase, input real port_at);
     real         write_at;
     logic [31:0] value;
@@ -185,8 +185,8 @@ module tb_tmu_resets;
       end
     join
 
-    // Both sides out of reset and long enough for any late acknowledge, then a
-    // fresh read and write
+    // Fresh access after both resets
+    // The wait also covers any late acknowledge of the cancelled write.
     repeat (12) @(posedge clk_csr);
     ack_forbidden = 1'b0;
     access(1'b0, MATRIX1, 32'd0, value);
@@ -215,7 +215,7 @@ module tb_tmu_resets;
       fail($sformatf("MATRIX1 read %h after the first reset", value));
     end
 
-    // rst_csr_n 2.0 to 6.0 ns after rst_n in 0.25 ns steps, and 6.1 ns, at four clk_csr phases
+    // rst_csr_n delay and clk_csr phase sweep
     for (int phase = 0; phase < 4; phase++) begin
       for (int step = 0; step <= 16; step++) begin
         trial(0.3 + phase, 2.0 + 0.25 * step);
