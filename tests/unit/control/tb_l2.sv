@@ -3,7 +3,7 @@
 module tb_l2;
 
   logic         clk = 1'b0;
-  logic         rst = 1'b1;
+  logic         rst_n = 1'b0;
   logic         scan_en = 1'b0;
   logic [5:0]   quads_in_flight = 6'd0;
   logic         c1_req_valid = 1'b0;
@@ -29,6 +29,17 @@ module tb_l2;
   logic [255:0] fill_data;
 
   always #0.5 clk = ~clk;
+
+  // Reset synchronizer and unit reset flop
+  logic reset_meta = 1'b1;
+  logic rst_ahead = 1'b1;
+  logic rst = 1'b1;
+
+  always @(posedge clk) begin
+    reset_meta <= ~rst_n;
+    rst_ahead  <= reset_meta;
+    rst        <= rst_ahead;
+  end
 
   tmu_l2 dut (.*);
 
@@ -110,6 +121,30 @@ module tb_l2;
   int           last_cache = -1;
   int           alternations = 0;
   logic         rst_seen = 1'b0;
+
+  // Handshakes at reset
+  // The unit reset register is set at edge 2 after rst_n falls. Transfers at
+  // edges 0 to 2 are counted by edge, and l2_req_valid and l2_rsp_ready are low
+  // from edge 3.
+  int fall_edges = 0;
+  int reset_requests [3] = '{0, 0, 0};
+  int reset_beats [3] = '{0, 0, 0};
+  int request_waiting = 0;
+  int return_ready = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n && fall_edges < 3) begin
+      if (l2_req_valid && l2_req_ready) reset_requests[fall_edges]++;
+      if (l2_rsp_valid && l2_rsp_ready) reset_beats[fall_edges]++;
+      if (fall_edges == 2 && l2_req_valid && !l2_req_ready) request_waiting++;
+      if (fall_edges == 2 && l2_rsp_ready && !l2_rsp_valid) return_ready++;
+    end
+    if (rst && (rst_n || fall_edges >= 3) && (l2_req_valid || l2_rsp_ready)) begin
+      fail($sformatf("l2_req_valid %b, l2_rsp_ready %b in the unit reset, rising edge %0d after rst_n fell",
+                     l2_req_valid, l2_rsp_ready, fall_edges));
+    end
+    fall_edges = rst_n ? 0 : fall_edges + 1;
+  end
 
   always @(posedge clk) begin
     edge_count++;
@@ -216,10 +251,41 @@ module tb_l2;
     end
   endtask
 
+  // Reset in traffic
+  // The L2 side is reset with the unit, so the model drops what is outstanding.
+  task automatic reset_in_traffic(input int delay);
+    c1_left = 1000;
+    c2_left = 1000;
+    repeat (delay) @(posedge clk);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    while (!rst) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    c1_left = 0;
+    c2_left = 0;
+    c1_req_valid <= 1'b0;
+    c2_req_valid <= 1'b0;
+    l2_rsp_valid <= 1'b0;
+    l2_lines.delete();
+    fill_route.delete();
+    fill_expect.delete();
+    fill_beat_expect.delete();
+    outstanding = 0;
+    return_beat = 0;
+    request_held = 1'b0;
+    phase_one_due = 1'b0;
+    repeat (14) @(posedge clk);
+    @(negedge clk);
+    rst_n <= 1'b1;
+    repeat (3) @(posedge clk);
+  endtask
+
   initial begin
     repeat (20) @(posedge clk);
     @(negedge clk);
-    rst <= 1'b0;
+    rst_n <= 1'b1;
     quads_in_flight <= 6'd3;
     repeat (3) @(posedge clk);
 
@@ -253,6 +319,26 @@ module tb_l2;
       fail("root gate open when idle");
     end
     $display("max outstanding %0d, %0d c1 and %0d c2 requests", max_outstanding, c1_sent, c2_sent);
+
+    // Resets in traffic
+    quads_in_flight <= 6'd3;
+    source_rate = 90;
+    l2_ready_rate = 60;
+    for (int trial = 0; trial < 40; trial++) begin
+      l2_return_rate = trial % 2 == 0 ? 70 : 20;
+      reset_in_traffic(10 + int'($urandom % 30));
+    end
+    $display("resets in traffic: requests %0d %0d %0d and return beats %0d %0d %0d at the three edges before the unit reset",
+             reset_requests[0], reset_requests[1], reset_requests[2], reset_beats[0], reset_beats[1], reset_beats[2]);
+    $display("%0d requests waiting and %0d ready returns at the last of them", request_waiting, return_ready);
+    for (int k = 0; k < 3; k++) begin
+      if (reset_requests[k] == 0) fail($sformatf("no request transferred at edge %0d after rst_n fell", k));
+      if (reset_beats[k] == 0) fail($sformatf("no return beat taken at edge %0d after rst_n fell", k));
+    end
+    if (request_waiting == 0 || return_ready == 0) begin
+      fail("no handshake high at the last edge before the unit reset");
+    end
+    run(40, 40);
 
     if (errors == 0) begin
       $display("PASS tb_l2");

@@ -3,7 +3,7 @@
 module tb_pix_in;
 
   logic         clk = 1'b0;
-  logic         rst = 1'b1;
+  logic         rst_n = 1'b0;
   logic         pix_in_valid = 1'b0;
   logic         pix_in_ready;
   logic [111:0] pix_in_data = '0;
@@ -23,11 +23,23 @@ module tb_pix_in;
 
   always #0.5 clk = ~clk;
 
+  // Reset synchronizer and unit reset flop
+  logic reset_meta = 1'b1;
+  logic rst_ahead = 1'b1;
+  logic rst = 1'b1;
+
+  always @(posedge clk) begin
+    reset_meta <= ~rst_n;
+    rst_ahead  <= reset_meta;
+    rst        <= rst_ahead;
+  end
+
   tmu_pix_in dut (.*);
 
   int errors = 0;
   int cycle = 0;
   int random_ready = 1;
+  bit steady = 1'b0;
   int error_pulses = 0;
 
   // Beats waiting to be sent and pixels expected on px
@@ -56,13 +68,30 @@ module tb_pix_in;
   // Driver, changes inputs away from the rising edge
   always @(negedge clk) begin
     cycle <= cycle + 1;
-    pix_in_valid <= send_queue.size() != 0 && ($urandom % 8 != 0);
+    pix_in_valid <= send_queue.size() != 0 && (steady || $urandom % 8 != 0);
     if (send_queue.size() != 0) begin
       pix_in_data <= send_queue[0];
     end
     if (random_ready != 0) begin
       px_ready <= ($urandom % 4) != 0;
     end
+  end
+
+  // Handshake at reset
+  // The unit reset register is set at edge 2 after rst_n falls. Beats are still
+  // taken at edges 0 to 2, and pix_in_ready is low from edge 3.
+  int fall_edges = 0;
+  int reset_beats = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n && fall_edges < 3 && pix_in_valid && pix_in_ready) begin
+      reset_beats++;
+    end
+    if (rst && (rst_n || fall_edges >= 3) && pix_in_ready) begin
+      $display("ERROR: pix_in_ready high in the unit reset, rising edge %0d after rst_n fell", fall_edges);
+      errors++;
+    end
+    fall_edges = rst_n ? 0 : fall_edges + 1;
   end
 
   // Monitor
@@ -77,7 +106,9 @@ module tb_pix_in;
       end
     end else begin
       if (pix_in_valid && pix_in_ready) begin
-        void'(send_queue.pop_front());
+        if (send_queue.size() != 0) begin
+          void'(send_queue.pop_front());
+        end
         expect_queue.push_back({model_quad, model_beat, pix_in_data[101], pix_in_data[95:0]});
         accepted_beats++;
         if (model_beat == 2'd0) begin
@@ -141,7 +172,7 @@ module tb_pix_in;
   initial begin
     wait_cycles(20);
     @(negedge clk);
-    rst <= 1'b0;
+    rst_n <= 1'b1;
     wait_cycles(3);
 
     // Stream of 8 quads with random stalls, then retire them
@@ -200,18 +231,51 @@ module tb_pix_in;
       wait_cycles(2);
     end
 
+    // Reset in a steady stream
+    random_ready = 0;
+    px_ready <= 1'b1;
+    steady = 1'b1;
+    for (int position = 0; position < 4; position++) begin
+      int start;
+      start = accepted_beats;
+      push_quads(6, model_quad);
+      while (accepted_beats - start < 8 || model_beat != 2'(position)) begin
+        @(posedge clk);
+      end
+      reset_beats = 0;
+      @(negedge clk);
+      rst_n <= 1'b0;
+      while (!rst) begin
+        @(posedge clk);
+      end
+      check(reset_beats == 3, $sformatf("position %0d: %0d beats taken in the three edges before the unit reset",
+                                         position, reset_beats));
+      send_queue.delete();
+      wait_cycles(14);
+      expect_queue.delete();
+      model_quad = 5'd0;
+      model_beat = 2'd0;
+      @(negedge clk);
+      rst_n <= 1'b1;
+      wait_cycles(3);
+      check(quads_in_flight == 6'd0, "no quad in flight after reset");
+    end
+    steady = 1'b0;
+    random_ready = 1;
+    error_pulses = 0;
+
     // Reset in mid-stream clears the framing
     push_quads(2, 5'd13);
     wait_cycles(3);
     @(negedge clk);
-    rst <= 1'b1;
+    rst_n <= 1'b0;
     send_queue.delete();
     wait_cycles(16);
     expect_queue.delete();
     model_quad = 5'd0;
     model_beat = 2'd0;
     @(negedge clk);
-    rst <= 1'b0;
+    rst_n <= 1'b1;
     error_pulses = 0;
     push_quads(2, 5'd0);
     wait_drain();

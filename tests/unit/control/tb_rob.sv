@@ -3,7 +3,7 @@
 module tb_rob;
 
   logic        clk = 1'b0;
-  logic        rst = 1'b1;
+  logic        rst_n = 1'b0;
   logic        scan_en = 1'b0;
   logic [5:0]  quads_in_flight = 6'd0;
   logic        res_valid = 1'b0;
@@ -17,6 +17,17 @@ module tb_rob;
   logic        rob_quad_retired;
 
   always #0.5 clk = ~clk;
+
+  // Reset synchronizer and unit reset flop
+  logic reset_meta = 1'b1;
+  logic rst_ahead = 1'b1;
+  logic rst = 1'b1;
+
+  always @(posedge clk) begin
+    reset_meta <= ~rst_n;
+    rst_ahead  <= reset_meta;
+    rst        <= rst_ahead;
+  end
 
   tmu_rob dut (.*);
 
@@ -36,6 +47,7 @@ module tb_rob;
   int          max_latency = 0;
   int          write_edge [int];
   int          retire_pulses = 0;
+  int          lost_quads = 0;
   logic        retire_due = 1'b0;
 
   function automatic logic [31:0] result_of(input int quad_number, input int pixel);
@@ -84,10 +96,29 @@ module tb_rob;
     pix_out_ready <= ($urandom % 100) < ready_percent;
   end
 
+  // Handshake at reset
+  // The unit reset register is set at edge 2 after rst_n falls. Results are
+  // still given at edges 0 to 2, and pix_out_valid is low from edge 3.
+  int fall_edges = 0;
+  int reset_pixels = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n && fall_edges < 3 && pix_out_valid && pix_out_ready) begin
+      reset_pixels++;
+    end
+    if (rst && (rst_n || fall_edges >= 3) && pix_out_valid) begin
+      $display("ERROR: pix_out_valid high in the unit reset, rising edge %0d after rst_n fell", fall_edges);
+      errors++;
+    end
+    fall_edges = rst_n ? 0 : fall_edges + 1;
+  end
+
   // Monitor
   always @(posedge clk) begin
     edge_count++;
-    if (!rst) begin
+    if (rst) begin
+      retire_due = 1'b0;
+    end else begin
       if (res_valid && res_ready) begin
         write_edge[pending[chosen]] = edge_count;
         pending.delete(chosen);
@@ -147,10 +178,51 @@ module tb_rob;
     end
   endtask
 
+  // Reset while pix_out streams
+  // The results left in the buffer are dropped, and quad numbers start again at 0.
+  task automatic reset_streaming();
+    int base;
+    order_mode = 1;
+    ready_percent = 0;
+    total_quads += 8;
+    while (next_quad < total_quads || staged.size() != 0 || pending.size() != 0) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+    ready_percent = 100;
+    repeat (3) @(posedge clk);
+    reset_pixels = 0;
+    @(negedge clk);
+    rst_n <= 1'b0;
+    while (!rst) begin
+      @(posedge clk);
+    end
+    if (reset_pixels != 3) begin
+      $display("ERROR: %0d results given in the three edges before the unit reset", reset_pixels);
+      errors++;
+    end
+
+    // Model restart on a multiple of 32 quads
+    base = (total_quads + 31) / 32 * 32;
+    lost_quads = base - retire_pulses;
+    total_quads = base;
+    next_quad = base;
+    out_count = base * 4;
+    window_quads = 0;
+    staged.delete();
+    staged_at.delete();
+    pending.delete();
+    quads_in_flight <= 6'd0;
+    repeat (14) @(posedge clk);
+    @(negedge clk);
+    rst_n <= 1'b1;
+    repeat (3) @(posedge clk);
+  endtask
+
   initial begin
     repeat (20) @(posedge clk);
     @(negedge clk);
-    rst <= 1'b0;
+    rst_n <= 1'b1;
     repeat (5) @(posedge clk);
 
     run(40, 1, 100);
@@ -173,13 +245,18 @@ module tb_rob;
     run(100, 0, 30);
     run(20, 1, 100);
 
+    for (int trial = 0; trial < 3; trial++) begin
+      reset_streaming();
+      run(12, 0, 70);
+    end
+
     $display("%0d reads held back by a write to the same word", conflicts);
     if (conflicts == 0) begin
       $display("ERROR: no read met a write to its word");
       errors++;
     end
-    if (retire_pulses != total_quads) begin
-      $display("ERROR: %0d retire pulses for %0d quads", retire_pulses, total_quads);
+    if (retire_pulses + lost_quads != total_quads) begin
+      $display("ERROR: %0d retire pulses for %0d quads, %0d lost in resets", retire_pulses, total_quads, lost_quads);
       errors++;
     end
     if (errors == 0) begin
