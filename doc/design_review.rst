@@ -32,6 +32,11 @@ the same way before its work began. ER-1 to ER-5 give its cases. Its tests are r
 of the testbench (``make eco-sim``) and of the patched unit benches (``make eco-unit``). Since release
 1.1.1 they run outside CI.
 
+Release 1.1.1 repairs two faults of the reset logic that were shown at the ports of release 1.1, RS-1
+and RS-2. The repair was worked through in the same way, and RS-3 gives the one case it opens inside
+the block. Their tests are in the control unit benches and the top-level reset run
+(``tests/unit/top``), which CI runs with the locked testbench.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 30 24 20 12
@@ -353,7 +358,7 @@ of the testbench (``make eco-sim``) and of the patched unit benches (``make eco-
      - Saturation, the hold at 0xFFFF, a clear from saturation and the perform-edge cases are in the
        register file's unit bench, which drives the event inputs. The top-level bench extends its
        existing runs.
-     - ``tb_csr`` of ``make eco-unit``, in CI
+     - ``tb_csr`` of ``make eco-unit``
      - covered: the bench passes, and fails with the saturation taken out (the field wrapped to
        0x03E7) or with the event at a clear's edge dropped (0000 for 0001)
    * - ER-5
@@ -366,3 +371,44 @@ of the testbench (``make eco-sim``) and of the patched unit benches (``make eco-
      - the ECO's ``frozen`` check, with the goal of no cell removed
      - covered on the placed ECO of run r21: cells_removed 0, cells_moved 0. The routed ECO database
        is not reached yet
+   * - RS-1
+     - high
+     - Traffic on every port and ``rst_n`` falling: ``pix_in_ready``, ``pix_out_valid``,
+       ``l2_rsp_ready`` and a waiting ``l2_req_valid`` were still high in the first cycle of the unit
+       reset, so a transfer completed at the fourth edge after the fall, into logic in reset. The same
+       held for ``csr_ack`` after ``rst_csr_n``. Each was a plain flop cleared by the unit reset register.
+     - Each handshake flop is cleared from the reset synchronizer's output, at the edge that sets the
+       unit reset registers. The root gates of ``tmu_l2`` and ``tmu_rob`` take that output in their
+       enables.
+     - the locked testbench, which checks every handshake output from the fourth rising edge after a
+       fall; ``tb_pix_in``, ``tb_rob``, ``tb_l2`` and ``tb_csr`` (each output low in the first cycle of
+       its unit reset, transfers at the three edges before it complete)
+     - covered: on release 1.1's RTL every run of the locked testbench fails ("pix_in_ready is 1
+       while rst_n is low") and each unit bench fails; on release 1.1.1 all pass
+   * - RS-2
+     - high
+     - ``rst_n`` falls, a write to ``MATRIX1`` is raised while the core is in reset, and ``rst_csr_n``
+       falls 6.1 ns after ``rst_n``. The register-port side withdrew its request only one ``clk_csr``
+       edge after its reset register was set, after the core had left reset, so the core performed
+       the write and ``MATRIX1`` read 0xDE3D_C09D after both resets. From power-up the core could latch
+       an access made of the held flops' power-up contents.
+     - A second synchronizer samples ``rst_csr_n`` in ``clk``. While it is high the core latches no
+       access, performs none and cancels a pending one, and the register-port side withdraws its
+       request at the edge that sets its reset register (Resets and Minimum lengths in the
+       specification).
+     - ``tb_csr`` (both resets over a pending write raised before and during the core reset, and a
+       write performed at the three edges before the core reset); ``tests/unit/top``: 72 trials with
+       ``rst_csr_n`` falling 2.0 to 6.1 ns after ``rst_n`` at four ``clk_csr`` phases
+     - covered: on release 1.1's RTL ``tb_csr`` read 0xDE3D_C09D (19 trials) and the top-level run
+       wrote ``MATRIX1`` in 32 trials; on release 1.1.1 none is written and no ``csr_ack`` rises for
+       the write
+   * - RS-3
+     - low
+     - At E2 ``l2_req_valid`` is cleared while the unit reset is not yet set, so the arbiter can still
+       issue internally (push to the routing FIFO, count, request register) with no transfer on the
+       port.
+     - None needed. The unit reset clears the FIFO, the count and the held requests at the next edge,
+       and the interface lets a core reset drop every outstanding request.
+     - ``tb_l2``: 40 resets in random traffic, with requests and return beats at each of E0, E1 and
+       E2 and traffic checked after each reset
+     - covered: the bench passes
