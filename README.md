@@ -264,14 +264,14 @@ can therefore fail sign-off, and release 1.0.1 replaces it.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `tmu.sv` is the top |
 | `sim/macros/` | behavioural models of the four memory macros, with the kit's pin names |
-| `tb/`, `tests/` | self-checking top-level bench, case generator and cases, unit benches |
+| `tb/`, `tests/` | self-checking top-level bench, case generator and cases, unit benches, the top-level reset run (`tests/unit/top`) |
 | `model/` | bit-exact Python reference model |
 | `protocol/` | Murphi models of the cache protocol (`make model`) |
 | `constraints/` | SDC for both modes |
 | `flow/` | OpenROAD-flow-scripts configuration and hook scripts |
-| `eco/` | release 1.2: the RTL and test patch on release 1.1's sources (`rtl.patch`, `tests.patch`, applied to a copy in `build/eco/src`), and the layout ECO (`eco/flow/`) |
+| `eco/` | release 1.2: the RTL and test patch on the block's sources (`rtl.patch`, `tests.patch`, applied to a copy in `build/eco/src`), and the layout ECO on release 1.1's database (`eco/flow/`), outside `make signoff` and CI |
 | `scripts/` | CI script and the project's own checks |
-| `signoff/` | sign-off configurations (`tmu.toml` for release 1.1, `tmu_eco.toml` for the release 1.2 ECO), locked limits, pending list |
+| `signoff/` | sign-off configurations (`tmu.toml` for the block, `tmu_eco.toml` for the release 1.2 ECO), locked limits, pending list |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | table of implementation runs and a record of each run that decided something |
 
@@ -285,14 +285,14 @@ Icarus, KLayout, Python 3 and `patch`. `make model` also needs rumur (Debian pac
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: lock, design, bench, coverage and mutants; the four-state reset and hit-latency simulations; the release 1.2 patch's top-level bench and unit benches; the flow through global placement; constraints and taps on the placed database; floorplan and scan targets |
+| `make test` | the CI test: lock, design, bench, coverage and mutants; the unit benches, the top-level reset run and the model's tests; the four-state reset and hit-latency simulations; the flow through global placement; constraints and taps on the placed database; floorplan and scan targets |
 | `make sim` | every bench run on the RTL |
 | `make unit` | unit benches and the model's own tests |
 | `make model` | Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | flow stages to GDS; each is redone when the content of its inputs changes |
-| `make signoff` | release 1.1's flow to GDS, then the release 1.2 ECO on its final database; `signoff run` of `signoff/tmu.toml` and of `signoff/tmu_eco.toml` (every check), the views and the own checks of both databases (`SIGNOFF_ARGS` and `SIGNOFF_ECO_ARGS` pass options to each sign-off run) |
-| `make eco-src`, `make eco-sim`, `make eco-unit` | the patched copy of the sources; its top-level bench; its unit benches and model tests |
-| `make fetches-synth`, `make fetches-edit`, `make fetches-eco`, `make fetches-final`, `make fetches-views`, `make fetches-own-checks` | the release 1.2 stages: the patched RTL's reference netlist, the ECO cells placed and routed, the release's closing passes, fill and GDS, the views in `build/views/fetches` and the own checks |
+| `make signoff` | the flow to GDS, `signoff run` of `signoff/tmu.toml` (every check; `SIGNOFF_ARGS` passes options), the views and the own checks |
+| `make eco-src`, `make eco-sim`, `make eco-unit` | release 1.2 (outside CI): the patched copy of the sources; its top-level bench; its unit benches, top-level reset run and model tests |
+| `make fetches-synth`, `make fetches-edit`, `make fetches-eco`, `make fetches-final`, `make fetches-views`, `make fetches-own-checks` | the release 1.2 layout ECO on release 1.1's final database (outside `make signoff` and CI; last run at commit 14293a3): the patched RTL's reference netlist, the ECO cells placed and routed, the release's closing passes, fill and GDS, the views in `build/views/fetches` and the own checks |
 | `make own-checks` | scan shift, four-state reset, hit latency to the second tags with the root clock-gate and reference-count checks, utilization, SLVT share and cells by kind, idle and full-load power with the clock network and leakage, the views read back, `clk` latency at SS and FF by unit, root gate and macro against the Clock tree plan (`scripts/clock_latency.sh`), and the hold-buffer count (`scripts/hold_buffers.sh`), on the final database |
 | `make hold-report` | every hold buffer of the final database classed by the endpoint and startpoint of its worst FF hold path and by the root clock branches it bridges (about 0.75 s a buffer) |
 | `make views` | hand-off views in `build/views/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC), then read back against the database |
