@@ -1,4 +1,4 @@
-# Standard-cell power of tmu in the idle and full-load windows of the workload run
+# Standard-cell power of tmu at one corner, in the idle and full-load windows of the workload run
 
 proc need {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -14,19 +14,45 @@ proc power_fail {text} {
 }
 
 # Libraries
-# The activity comes from the typical workload, so the cells are read at the
-# typical corner (TT, 0.7 V, 25 C). The macros' views are typical only.
-set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# One corner a session: with two corners loaded, a cell's power can come
+# from either corner's library. The file names follow the platform's corner
+# lists, so SS reads what the flow times at its slow corner.
+set corner [need POWER_CORNER]
+set platform [need PLATFORM_DIR]/lib/NLDM
 foreach vt {LVT RVT SLVT} {
-  foreach kind {AO INVBUF OA SIMPLE} {
-    set files [glob -nocomplain $platform/asap7sc7p5t_${kind}_${vt}_TT_nldm_2*.lib*]
-    if {[llength $files] != 1} {
-      power_fail "no single $kind $vt TT library in $platform"
+  foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                  OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
+                  SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
+    set file $platform/asap7sc7p5t_$name
+    if {![file exists $file]} {
+      power_fail "no $corner library $file"
     }
-    read_liberty [lindex $files 0]
+    if {[catch {read_liberty $file} result]} {
+      power_fail "$corner library $file not read: $result"
+    }
   }
-  read_liberty $platform/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
 }
+
+# Supply
+# Power takes each cell's supply from its own library, so the corner's
+# libraries must agree on one.
+set conditions {}
+foreach library [get_libs asap7sc7p5t_*] {
+  set nominal [$library default_operating_conditions]
+  if {$nominal eq "NULL"} {
+    power_fail "[get_name $library] has no operating conditions"
+  }
+  lappend conditions [format "%.2f V, %.0f C" [sta::OperatingConditions_voltage $nominal] \
+                        [sta::OperatingConditions_temperature $nominal]]
+}
+set distinct [lsort -unique $conditions]
+if {[llength $distinct] != 1} {
+  power_fail "$corner libraries at [join $distinct { and }]"
+}
+set supply [sta::OperatingConditions_voltage $nominal]
+puts "POWER $corner libraries: [llength $conditions] standard-cell libraries at [lindex $distinct 0]"
+
+# The macros' views are typical only.
 foreach macro {fakeram7_64x28 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64} {
   read_liberty $platform/$macro.lib
 }
@@ -106,6 +132,7 @@ puts "POWER parasitics on every net with a load, $spare drivers without a load l
 # Reading a dump replaces the activity of every pin that it names, and both
 # dumps name the same pins.
 proc window {name} {
+  global corner
   set file [need POWER_[string toupper $name]_VCD]
   if {![file exists $file]} {
     power_fail "no activity file $file"
@@ -127,55 +154,58 @@ proc window {name} {
   report_power -digits 6
   set report [sta::redirect_string_end]
   puts $report
-  set figures {}
-  set leakages {}
   foreach group {Sequential Combinational Clock Macro Pad Total} {
-    if {![regexp "\n\\s*$group\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $report -> internal switching leakage total]} {
+    if {![regexp "\n\\s*$group\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $report -> \
+            internal($group) switching($group) leakage($group) total($group)]} {
       power_fail "$name: no $group row in the power report"
     }
-    dict set figures $group $total
-    dict set leakages $group $leakage
   }
-  set cells [expr {[dict get $figures Total] - [dict get $figures Macro]}]
+
+  # Standard cells alone
+  set cells [expr {$total(Total) - $total(Macro)}]
+  set cell_switching [expr {$switching(Total) - $switching(Macro)}]
+  set cell_leakage [expr {$leakage(Total) - $leakage(Macro)}]
   set window [need POWER_[string toupper $name]_WINDOW]
-  puts [format "POWER %s window %s ns: %d of %d pins annotated (%.1f%%), standard cells %.4f mW, macros %.4f mW" \
-          $name $window $annotated [expr {$annotated + $missing}] $share [expr {1e3 * $cells}] \
-          [expr {1e3 * [dict get $figures Macro]}]]
-  set cell_leakage [expr {[dict get $leakages Total] - [dict get $leakages Macro]}]
-  return [list $cells [dict get $figures Macro] $share [dict get $figures Clock] $cell_leakage]
+  puts [format "POWER %s %s window %s ns: %d of %d pins annotated (%.1f%%),\
+                standard cells %.4f mW (switching %.4f mW, leakage %.4f mW), macros %.4f mW" \
+          $corner $name $window $annotated [expr {$annotated + $missing}] $share [expr {1e3 * $cells}] \
+          [expr {1e3 * $cell_switching}] [expr {1e3 * $cell_leakage}] [expr {1e3 * $total(Macro)}]]
+  return [dict create cells $cells macros $total(Macro) clock $total(Clock) switching $cell_switching \
+            leakage $cell_leakage share $share]
 }
 
-lassign [window load] load_cells load_macros load_share load_clock load_leakage
-lassign [window idle] idle_cells idle_macros idle_share idle_clock idle_leakage
+set load [window load]
+set idle [window idle]
 
-if {$load_cells <= 0} {
-  power_fail "full-load standard-cell power is $load_cells W"
+if {[dict get $load cells] <= 0} {
+  power_fail "full-load standard-cell power is [dict get $load cells] W"
 }
-set ratio [expr {100.0 * $idle_cells / $load_cells}]
-puts [format "FIGURE idle_power_mw %.4f" [expr {1e3 * $idle_cells}]]
-puts [format "FIGURE load_power_mw %.4f" [expr {1e3 * $load_cells}]]
-puts [format "FIGURE idle_macro_power_mw %.4f" [expr {1e3 * $idle_macros}]]
-puts [format "FIGURE load_macro_power_mw %.4f" [expr {1e3 * $load_macros}]]
-puts [format "FIGURE idle_clock_power_mw %.4f" [expr {1e3 * $idle_clock}]]
-puts [format "FIGURE load_clock_power_mw %.4f" [expr {1e3 * $load_clock}]]
-puts [format "FIGURE load_leakage_mw %.4f" [expr {1e3 * $load_leakage}]]
-puts [format "FIGURE idle_leakage_mw %.4f" [expr {1e3 * $idle_leakage}]]
-puts [format "FIGURE idle_ratio_pct %.2f" $ratio]
+set ratio [expr {100.0 * [dict get $idle cells] / [dict get $load cells]}]
+
+# Figures of this corner
+set suffix [string tolower $corner]
+puts [format "FIGURE supply_%s_v %.3f" $suffix $supply]
+foreach name {idle load} {
+  set figures [set $name]
+  foreach {figure key} {power cells macro_power macros clock_power clock switching switching leakage leakage} {
+    puts [format "FIGURE %s_%s_%s_mw %.4f" $name $figure $suffix [expr {1e3 * [dict get $figures $key]}]]
+  }
+}
+puts [format "FIGURE idle_ratio_%s_pct %.2f" $suffix $ratio]
+puts [format "POWER %s standard cells: idle %.4f mW, full load %.4f mW, leakage %.4f mW idle and %.4f mW\
+              at full load, idle ratio %.2f%%" $corner [expr {1e3 * [dict get $idle cells]}] \
+        [expr {1e3 * [dict get $load cells]}] [expr {1e3 * [dict get $idle leakage]}] \
+        [expr {1e3 * [dict get $load leakage]}] $ratio]
 
 set minimum_share [need POWER_MIN_ANNOTATED_PCT]
-set limit [need POWER_MAX_RATIO_PCT]
 set failed 0
-foreach {name share} [list load $load_share idle $idle_share] {
+foreach name {load idle} {
+  set share [dict get [set $name] share]
   if {$share < $minimum_share} {
     puts [format "POWER FAIL %s window annotates %.1f%% of pins, below %s%%" $name $share $minimum_share]
     set failed 1
   }
 }
-if {$ratio > $limit} {
-  puts [format "POWER FAIL idle ratio %.2f%% above %s%%" $ratio $limit]
-  set failed 1
-}
 if {$failed} {
   exit 1
 }
-puts [format "POWER PASS idle ratio %.2f%% within %s%%" $ratio $limit]

@@ -1,6 +1,6 @@
 #!/bin/bash
-# Idle and full-load standard-cell power of a tmu database, from the workload
-# run of the top-level bench on its netlist.
+# Idle and full-load standard-cell power of a tmu database at TT and SS, from
+# the workload run of the top-level bench on its netlist.
 # Usage: scripts/power_windows.sh [DESIGN.odb]   (default: POWER_DESIGN, then the final database;
 # the flow's SPEF beside it, or POWER_SPEF)
 set -uo pipefail
@@ -86,19 +86,51 @@ grep -q "^DUMP .* to " "$work/idle.log" || fail "idle window run ended early, se
 python3 "$root/scripts/vcd_reals.py" "$work/load.vcd" || fail "load dump"
 python3 "$root/scripts/vcd_reals.py" "$work/idle.vcd" || fail "idle dump"
 
-# Power of both windows
-POWER_DB=$design \
-POWER_SDC=$root/constraints/tmu.sdc \
-POWER_SPEF=$spef \
-POWER_SCOPE=${POWER_SCOPE:-tmu_power_top/bench/dut} \
-POWER_LOAD_VCD=$work/load.vcd \
-POWER_IDLE_VCD=$work/idle.vcd \
-POWER_LOAD_WINDOW="$load_start to $load_end" \
-POWER_IDLE_WINDOW="$idle_start to $idle_end" \
-  timeout 1800 openroad -no_init -exit -threads "$threads" "$root/scripts/power.tcl" > "$work/power.log" 2>&1
-status=$?
-grep "^POWER\|^FIGURE" "$work/power.log"
-test $status -eq 0 || fail "openroad exit $status, see $work/power.log"
-grep -q "^FIGURE idle_ratio_pct " "$work/power.log" || fail "no idle ratio, see $work/power.log"
-grep -q "^POWER PASS" "$work/power.log" || fail "see $work/power.log"
+# Power of both windows, one session a corner
+for corner in TT SS; do
+  log=$work/power_${corner,,}.log
+  POWER_CORNER=$corner \
+  POWER_DB=$design \
+  POWER_SDC=$root/constraints/tmu.sdc \
+  POWER_SPEF=$spef \
+  POWER_SCOPE=${POWER_SCOPE:-tmu_power_top/bench/dut} \
+  POWER_LOAD_VCD=$work/load.vcd \
+  POWER_IDLE_VCD=$work/idle.vcd \
+  POWER_LOAD_WINDOW="$load_start to $load_end" \
+  POWER_IDLE_WINDOW="$idle_start to $idle_end" \
+    timeout 1800 openroad -no_init -exit -threads "$threads" "$root/scripts/power.tcl" > "$log" 2>&1
+  status=$?
+  grep "^POWER\|^FIGURE" "$log"
+  test $status -eq 0 || fail "$corner: openroad exit $status, see $log"
+done
+
+# Figures of both corners
+declare -A figures
+for corner in tt ss; do
+  for name in supply_${corner}_v idle_power_${corner}_mw load_power_${corner}_mw idle_leakage_${corner}_mw \
+              load_leakage_${corner}_mw load_switching_${corner}_mw idle_ratio_${corner}_pct; do
+    value=$(sed -n "s/^FIGURE $name //p" "$work/power_$corner.log")
+    [[ "$value" =~ ^[0-9]+\.?[0-9]*$ ]] || fail "no $name in $work/power_$corner.log"
+    figures[$name]=$value
+  done
+done
+
+# Switching against supply
+# Both corners switch the same nets at the same activity, so their switching
+# power should differ by the square of the supply, give or take the pin
+# capacitances. A supply taken from anywhere but the libraries shows here.
+read -r measured expected < <(awk -v tt="${figures[load_switching_tt_mw]}" -v ss="${figures[load_switching_ss_mw]}" \
+  -v tt_supply="${figures[supply_tt_v]}" -v ss_supply="${figures[supply_ss_v]}" \
+  'BEGIN { printf "%.3f %.3f\n", (tt > 0 ? ss / tt : 0), (ss_supply / tt_supply) ^ 2 }')
+echo "power: full-load switching SS/TT $measured, supply ratio squared $expected"
+awk -v measured="$measured" -v expected="$expected" 'BEGIN { exit !(measured < 0.9 * expected || measured > 1.1 * expected) }' \
+  && fail "switching SS/TT $measured is not the supply ratio squared $expected"
+
+# Worse corner
+read -r ratio worse < <(awk -v tt="${figures[idle_ratio_tt_pct]}" -v ss="${figures[idle_ratio_ss_pct]}" \
+  'BEGIN { if (ss >= tt) print ss, "SS"; else print tt, "TT" }')
+echo "FIGURE idle_ratio_pct $ratio"
+awk -v ratio="$ratio" -v limit="$POWER_MAX_RATIO_PCT" 'BEGIN { exit !(ratio > limit) }' \
+  && fail "idle ratio $ratio% at $worse above $POWER_MAX_RATIO_PCT%"
+echo "POWER PASS idle ratio $ratio% at $worse within $POWER_MAX_RATIO_PCT%"
 echo "power: $design, $((SECONDS - start)) s"
