@@ -117,8 +117,9 @@ done
 
 # Switching against supply
 # Both corners switch the same nets at the same activity, so their switching
-# power should differ by the square of the supply, give or take the pin
-# capacitances. A supply taken from anywhere but the libraries shows here.
+# power should differ by the square of the supply. The SS pin capacitances
+# are some 7% below TT's, so the measured ratio sits a few percent under it.
+# A supply taken from anywhere but the libraries shows here.
 read -r measured expected < <(awk -v tt="${figures[load_switching_tt_mw]}" -v ss="${figures[load_switching_ss_mw]}" \
   -v tt_supply="${figures[supply_tt_v]}" -v ss_supply="${figures[supply_ss_v]}" \
   'BEGIN { printf "%.3f %.3f\n", (tt > 0 ? ss / tt : 0), (ss_supply / tt_supply) ^ 2 }')
