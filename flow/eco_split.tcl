@@ -1,4 +1,5 @@
-# Leaf clock nets over the slew limit, split by a clone of their driver
+# Leaf clock nets over the slew limit, and signal nets near sign-off's slew
+# limit, split by a clone of their driver
 
 # On M2 and M3 (36 to 46 ohm/um) the wire alone took register clock pins of
 # long leaf nets to 66.8 ps at TT against 60 in run r09, behind BUFx24
@@ -59,6 +60,37 @@ if {$pass eq "select" || $pass eq "check"} {
   }
   utl::info FLW 960 [format "%s pass: %d clock pins, worst %.1f ps at %s, %d over 60 ps, %d over %d ps on %d nets" \
     $pass [dict size $arrivals] $worst $worst_pin $over_60 $over_limit $limit [llength $nets]]
+
+  # Signal nets near the slew limit
+  # Sign-off holds every pin to 320 ps at each corner, and FF reads about 5%
+  # above TT. The setup pass of flow/eco.tcl can only make a driver faster by
+  # its threshold voltage, so a net of a fastest driver with a pin over
+  # 290 ps at TT is split here like a leaf clock net (run r24: 122 loads of
+  # the rob_rst buffer at 331 ps at TT and 348 ps at FF).
+  set signal_limit 290
+  set signal_nets {}
+  set signal_worst 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $signal_limit} continue
+    set signal_worst [expr {max($signal_worst, $slew)}]
+    set net [get_nets -of_objects $pin]
+    if {$net eq ""} continue
+    set net_name [get_full_name $net]
+    set db_net [[ord::get_db_block] findNet [db_name $net_name]]
+    if {$db_net eq "NULL" || [llength [$db_net getBTerms]] > 0 || [$db_net getSigType] ne "SIGNAL"} continue
+    if {$net_name ni $nets && $net_name ni $signal_nets} {
+      lappend signal_nets $net_name
+    }
+  }
+  utl::info FLW 959 [format "%s pass: %d signal nets with a pin over %d ps at TT, worst %.1f ps" \
+    $pass [llength $signal_nets] $signal_limit $signal_worst]
+  if {$pass eq "check" && [llength $signal_nets] > 0} {
+    utl::warn FLW 958 [format "signal pin slew %.1f ps at TT after the split, above %d ps on nets %s" \
+      $signal_worst $signal_limit [join $signal_nets " "]]
+  }
+  lappend nets {*}$signal_nets
 
   # Clock arrival and slew of every pin, for the comparison after the split
   set file [open $::env(RESULTS_DIR)/5_4_eco_split_arrivals_$pass.txt w]
@@ -272,11 +304,12 @@ foreach name $nets {
   }
   set best_target $origin
   set moved [lmap sink [lrange $ranked 0 [expr {$best_count - 1}]] {lindex $sink 0}]
-  utl::info FLW 965 [format "%s: %d of %d sinks to clock_split_%d at (%.2f, %.2f), load figure %.0f to %.0f um2" \
-    $name $best_count [llength $sinks] $index \
+  set prefix [expr {[$net getSigType] eq "CLOCK" ? "clock_split" : "slew_split"}]
+  utl::info FLW 965 [format "%s: %d of %d sinks to %s_%d at (%.2f, %.2f), load figure %.0f to %.0f um2" \
+    $name $best_count [llength $sinks] $prefix $index \
     [expr {[lindex $best_target 0] / 1000.0}] [expr {[lindex $best_target 1] / 1000.0}] \
     [expr {$before / 1e6}] [expr {$best / 1e6}]]
-  lappend splits [list $net $driver $moved $best_target $index]
+  lappend splits [list $net $driver $moved $best_target $index $prefix]
   incr index
 }
 
@@ -287,11 +320,11 @@ foreach name $nets {
 remove_fillers
 set clones {}
 foreach split $splits {
-  lassign $split net driver moved target index
+  lassign $split net driver moved target index prefix
   set master [[$driver getInst] getMaster]
-  set clone [odb::dbInst_create $block $master clock_split_$index]
+  set clone [odb::dbInst_create $block $master ${prefix}_$index]
   if {$clone eq "NULL"} {
-    utl::error FLW 966 "cannot create clock_split_$index"
+    utl::error FLW 966 "cannot create ${prefix}_$index"
   }
   $clone setLocation [expr {[lindex $target 0] - [$master getWidth] / 2}] \
     [expr {[lindex $target 1] - [$master getHeight] / 2}]
@@ -333,11 +366,11 @@ foreach split $splits clone $clones {
     [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
     lappend changed [$iterm getNet]
   }
-  set split_net [odb::dbNet_create $block clock_split_net_$index]
+  set split_net [odb::dbNet_create $block ${prefix}_net_$index]
   if {$split_net eq "NULL"} {
-    utl::error FLW 968 "cannot create clock_split_net_$index"
+    utl::error FLW 968 "cannot create ${prefix}_net_$index"
   }
-  $split_net setSigType CLOCK
+  $split_net setSigType [$net getSigType]
   foreach iterm $moved {
     $iterm disconnect
     $iterm connect $split_net
@@ -355,7 +388,7 @@ foreach name [lsort [dict keys $changed_names]] {
   }
 }
 global_route -end_incremental
-utl::info FLW 969 "[llength $splits] leaf clock nets split, [dict size $changed_names] nets routed again"
+utl::info FLW 969 "[llength $splits] nets split, [dict size $changed_names] nets routed again"
 
 # Double spacing of the kept clock wires
 # The tree's nets carry the CTS_NDR_* rules of double spacing. Read back
