@@ -63,10 +63,10 @@ if {$pass eq "select" || $pass eq "check"} {
 
   # Signal nets near the slew limit
   # Sign-off holds every pin to 320 ps at each corner, and FF reads about 5%
-  # above TT. The setup pass of flow/eco.tcl can only make a driver faster by
-  # its threshold voltage, so a net of a fastest driver with a pin over
-  # 290 ps at TT is split here like a leaf clock net (run r24: 122 loads of
-  # the rob_rst buffer at 331 ps at TT and 348 ps at FF).
+  # above TT. The setup pass of flow/eco.tcl only moves a driver to a faster
+  # threshold voltage, which an SLVT driver already has, so every net with a
+  # pin over 290 ps at TT is split here like a leaf clock net (run r24: 122
+  # loads of an SLVT buffer of rob_rst at 331 ps at TT and 348 ps at FF).
   set signal_limit 290
   set signal_nets {}
   set signal_worst 0
