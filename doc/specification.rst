@@ -852,6 +852,13 @@ where the one split left five routing markers and the worst pin stayed at 55.0 p
 fails the flow if any pin is still over 60 ps. In run r11 two leaf nets were split, and the worst of
 the 11,051 register clock pins went from 68.5 ps to 54.8 ps.
 
+The same step splits signal nets that come near sign-off's slew limit of 320 ps, which holds at every
+corner. FF reads about 5% above TT, and the setup pass can only move a driver to a faster threshold
+voltage, so every signal net with a pin over 290 ps at TT gets a copy of its driver in the same way.
+In the first pass of run r24 the 122 loads of an SLVT buffer on the ``rob_rst`` net reached 348 ps at
+FF and failed sign-off, and a buffer of ``lum_scale[9]`` with 100 loads stood at 335 ps at TT before
+the setup pass made it faster. The check pass warns if a signal pin is still over 290 ps at TT.
+
 Sign-off holds every register on a port path within 5% of the period (44.45 ps) of the mean clock
 arrival, and the first and last flop of each scan chain count, since ``scan_in`` and ``scan_out`` are
 timed ports. The tree spreads the register clock pins over about 130 ps, and scan stitching picks the
