@@ -856,8 +856,9 @@ The same step splits signal nets that come near sign-off's slew limit of 320 ps,
 corner. FF reads about 5% above TT, and the setup pass can only move a driver to a faster threshold
 voltage, so every signal net with a pin over 290 ps at TT gets a copy of its driver in the same way.
 In the first pass of run r24 the 122 loads of an SLVT buffer on the ``rob_rst`` net reached 348 ps at
-FF and failed sign-off, and a buffer of ``lum_scale[9]`` with 100 loads stood at 335 ps at TT before
-the setup pass made it faster. The check pass warns if a signal pin is still over 290 ps at TT.
+FF and failed sign-off. That net and a buffer of ``lum_scale[9]`` with 100 loads were the two nets
+over 290 ps at TT (worst pin 334.8 ps) that the second pass split. The check pass warns if a signal
+pin is still over 290 ps at TT.
 
 Sign-off holds every register on a port path within 5% of the period (44.45 ps) of the mean clock
 arrival, and the first and last flop of each scan chain count, since ``scan_in`` and ``scan_out`` are
