@@ -5,17 +5,16 @@ Lapua-TMU integration notes
 Lapua-TMU (``tmu``) is one hard macro, placed forty times on the GPU, one in each shader cluster. Every
 instance is identical and has its own pixel ports, L2 port, register port, clocks, resets and scan
 chains. These notes give what the chip top needs to place, connect, time and power it. The behaviour
-at the ports is specified in the Lapua-TMU interface. Figures marked run r19 come from the final
-database of that run (release 1.1, commit 58a2539, flow of commit 219c1b1, RTL of commit 288fe56),
-which is also the database behind the views in ``build/views/``. Figures marked run r15 are release
-1.0.1's, kept where this release did not read them again; its LEF abstract is the same file as
-release 1.1's. Run r19 signs the block off. Figures marked run r11 come from release 1.0 and are
-unchanged since: its LEF is the same file.
+at the ports is specified in the Lapua-TMU interface. Figures marked run r24 come from the final
+database of that run (release 1.1.1, flow of commit f406421, record of commit 7324b15), which is also
+the database behind the views in ``build/views/``, and run r24 signs the block off. Figures marked run
+r19 are release 1.1's and run r15 release 1.0.1's, kept where release 1.1.1 did not read them again;
+the outline, pins and LEF abstract are unchanged since release 1.0.1. Figures marked run r11 come
+from release 1.0 and are unchanged since: its LEF is the same file.
 
-Release 1.2, which adds the ``FETCHES`` register as an ECO on this database, is not delivered yet: its
-layout ECO does not route clean, so these notes, the views and every figure here are release 1.1's.
-Its outline, ports, pins and pin order are to stay those of release 1.1, which the frozen check of its
-sign-off configuration holds once the ECO database exists.
+Release 1.2, which adds the ``FETCHES`` register, is not delivered: its layout ECO was made on release
+1.1's database and did not route clean, so these notes, the views and every figure here are release
+1.1.1's, whose register map is release 1.1's.
 
 
 Views
@@ -206,8 +205,8 @@ r15), so the chip's tree can balance ``clk`` at the block's pin against its neig
      - 95 to 106
      - 59 to 65
 
-Sign-off puts the mean ``clk`` arrival at the registers 379 ps after the pin at SS (283 ps at TT,
-231 ps at FF) in run r19. The port budgets below are taken against that mean arrival, so the chip
+Sign-off puts the mean ``clk`` arrival at the registers 371 ps after the pin at SS (277 ps at TT,
+226 ps at FF) in run r24. The port budgets below are taken against that mean arrival, so the chip
 should deliver ``clk`` to the block and to its neighbours such that their registers see the same mean
 arrival. Skew between them comes out of the external part of the budget.
 
@@ -283,26 +282,26 @@ gate, and must be held low in functional mode. Shift runs at 5.0 ns on both cloc
 
    * - chain
      - clock
-     - flops (run r19)
+     - flops (run r24)
      - ``scan_out`` against ``scan_in``
-   * - 0, 3, 4, 5, 6
+   * - 0, 1, 2, 5
      - ``clk``
-     - 1,567 each
-     - inverted
-   * - 1
-     - ``clk``
-     - 1,566
+     - 1,566 each
      - same polarity
-   * - 2
+   * - 3
      - ``clk``
-     - 1,564
+     - 1,567
+     - inverted
+   * - 4, 6
+     - ``clk``
+     - 1,568 each
      - same polarity
    * - 7
      - ``clk_csr``
      - 86
      - same polarity
 
-A shift of every chain through the netlist of run r19 (``scripts/scan_shift.sh``) delays each pattern
+A shift of every chain through the netlist of run r24 (``scripts/scan_shift.sh``) delays each pattern
 by exactly the chain length, with no mismatch. Chain lengths and polarities follow the stitching and
 the move of chain ends after the clock tree (in release 1.0.1 chains 0, 5 and 6 held 1,567 flops,
 chains 1 and 2 1,565, chain 3 1,568 and chain 4 1,566), so the test program should take them from the netlist that is delivered.
@@ -321,41 +320,46 @@ flight drain.
 Power
 =====
 
-The block is delivered with two figures measured on the workload run of the testbench, on the netlist
-of run r19 with parasitics extracted from the routing. Both are at the typical corner (TT, 0.7 V,
-25 C), the only corner at which the macros have views, on the ``VDD`` supply, and both windows
-annotate all 280,357 pins from the run's activity. The full-load window runs from the first to the last result of four all-hit passes
-over warm caches, at one pixel a clock. The idle window is the 300 cycles that start 16 cycles after
-that stream has drained, with no quad in flight, the unit enabled and both clocks running.
+The block is delivered with idle and full-load figures measured on the workload run of the
+testbench, on the netlist of run r24 with the flow's SPEF, for the standard cells at two corners: TT
+(0.7 V, 25 C) and SS (0.63 V, 100 C), each library at its own supply. The macros have views at TT
+only, so their figures are at TT. Both windows annotate all 278,753 pins from the run's activity. The
+full-load window runs from the first to the last result of four all-hit passes over warm caches, at
+one pixel a clock. The idle window is the 300 cycles that start 16 cycles after that stream has
+drained, with no quad in flight, the unit enabled and both clocks running.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 24 18 18 26
+   :widths: 14 24 14 14 14 20
 
    * - window
      - time (ns)
-     - standard cells (mW)
-     - of which clock network (mW)
-     - macros (mW, estimate)
+     - standard cells, TT (mW)
+     - standard cells, SS (mW)
+     - of which leakage, TT / SS (mW)
+     - macros (mW, TT, estimate)
    * - full load
      - 995.680 to 2,815.463
-     - 31.15
-     - 9.17
+     - 34.78
+     - 29.54
+     - 0.155 / 1.178
      - 37.43
    * - idle
      - 2,831.910 to 3,098.610
-     - 1.68
-     - 1.20
+     - 1.83
+     - 2.94
+     - 0.222 / 1.620
      - 1.29
 
-The idle ratio is standard-cell idle power over standard-cell full-load power, 1.68 / 31.15 = 5.39%,
-against the specification's 15%. The clock network is the tree's buffers and the clock gates, and its
-power is part of the standard-cell figure. The macro figures rest on the abstract SRAM models and are
-estimates. For forty units the chip's idle figure is forty times the block's, 67 mW of standard cells
-and 52 mW of macros (estimate).
+The idle ratio is standard-cell idle power over standard-cell full-load power: 5.27% at TT and 9.94%
+at SS, where leakage at 100 C is seven times that at 25 C. The specification's limit of 15% holds at
+the worse corner. The clock network (the tree's buffers and the clock gates, part of the standard-cell
+figure) takes 10.22 mW at full load and 1.34 mW idle at TT, 8.47 and 1.30 mW at SS. The macro figures
+rest on the abstract SRAM models and are estimates. For forty units the chip's idle figure is forty
+times the block's, 117 mW of standard cells at SS and 52 mW of macros (estimate).
 
-Sign-off's own power check reads the whole workload run (3,100 ns, TT, all 283,666 pins annotated)
-and gives 67.9 mW in run r19, of which 40.7 mW is macros (estimate) and 8.5 mW the clock network. The activity
+Sign-off's own power check reads the whole workload run (3,100 ns, TT)
+and gives 67.6 mW in run r24, of which 40.7 mW is macros (estimate) and 8.3 mW the clock network. The activity
 of both comes from a simulation without cell delays, so glitch power is left out.
 
 The figures are rebuilt with ``make own-checks``, which runs ``scripts/power_windows.sh`` on the final
@@ -375,17 +379,17 @@ Known limits
 * The Liberty models cover the ``func`` mode. ``scan_en`` has no arcs, and shift timing at the chip
   level has to come from the SDC and netlist. Twelve inputs reach no cell and seven outputs are tied,
   so they have no arcs either.
-* The port registers of ``clk`` sit within 33.86 ps of the mean arrival at SS in run r19 (27.78 ps in
-  release 1.0.1), against the window of 44.45 ps, and the flow fails a build in which one lies within
+* The port registers of ``clk`` sit within 22.24 ps of the mean arrival at SS in run r24 (33.86 ps in
+  release 1.1), against the window of 44.45 ps, and the flow fails a build in which one lies within
   5 ps of the window's edge at SS or FF. In release 1.0 a scan chain end sat at the window's edge
   (44.42 ps in run r11), and one rebuild failed sign-off there.
-* The worst register clock pin is 55.0 ps at TT in run r19, against 60. The flow's split of that leaf
-  net did not route clean and was dropped.
-* Two clean builds of release 1.1 (runs r18 and r19) gave the same routed database at the pinned
-  thread counts (8, and 14 for detailed routing), as did runs r15 and r16 of release 1.0.1. Other
-  thread counts are not tried and can give other routes.
-* Hold passes by 4.3 ps at FF and setup by 3.7 ps at SS in run r19, with no designed hold margin after
+* The worst register clock pin is 49.1 ps at TT in run r24, against 60, after the flow split one leaf
+  net. The worst signal pin is 281 ps at TT against 320, after the flow split two signal nets.
+* Release 1.1.1 was built once (run r24). Clean builds of release 1.1 (runs r19, r20 and r22) and of
+  release 1.0.1 (r15 and r16) gave the same routed database at the pinned thread counts (8, and 14 for
+  detailed routing). Other thread counts are not tried and can give other routes.
+* Hold passes by 3.0 ps at FF and setup by 6.4 ps at SS in run r24, with no designed hold margin after
   routing. Leave margin for the chip's own on-chip variation on these arcs.
 * The supply straps are fixed by ``flow/pdn.tcl``. Pin positions come from run r11, chain lengths
-  from run r19 and the IR figures from run r15 (run r19: 1.83% on the worst rail); a rebuild with
+  and the IR figures from run r24 (1.83% on the worst rail); a rebuild with
   other flow inputs can move them by a few microns or flops.

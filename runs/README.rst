@@ -247,6 +247,17 @@ stage did not produce the figure.
      - 0
      - 720 (ECO route)
      - ECO as r21: 231 cells added
+   * - r24
+     - release 1.1.1 (reset repair) from an empty ``build/`` at cd67eb0, then the ECO stage again at
+       f406421 (signal nets near the slew limit split)
+     - GDS and a whole sign-off run: first FAIL (``electrical``), then SIGNOFF PASS; views and own
+       checks pass
+     - +6.4 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - 0
+     - 0
+     - 13,666 (11,395 cells, 2,271 macros); 77,483 cells
 
 Records:
 
@@ -285,4 +296,7 @@ Records:
 - ``r23_eco_route.rst``: release 1.1's sign-off on r22's database, the own power check on the flow's
   SPEF, and the ECO route again with every net of the edit routed afresh: the same 720 markers.
 
-``signoff.csv`` holds the main figures of run r19, as ``signoff run --record`` wrote them.
+- ``r24_release.rst``: release 1.1.1 from an empty build folder, the slew miss of its first pass, the
+  signal-net split in the ECO stage, and SIGNOFF PASS.
+
+``signoff.csv`` holds the main figures of run r24, as ``signoff run --record`` wrote them.

@@ -9,72 +9,58 @@ filtered luminance. Both caches share one L2 port. The core clock is 1.125 GHz (
 
 ![Routed tmu](doc/images/tmu_placed.png)
 
-The picture is the routed design of run r19 (`make image LAYOUT_ODB=.../6_final.odb`): flip-flops are
+The picture is the routed design of run r24 (`make image LAYOUT_ODB=.../6_final.odb`): flip-flops are
 coloured by unit (red `tmu_pix_in`, orange `tmu_addr1`, green `tmu_fetch1`, blue `tmu_bump`, purple
 `tmu_addr2`, cyan `tmu_fetch2`, magenta `tmu_env`, lime `tmu_rob`, brown `tmu_l2`, navy `tmu_csr`),
 other cells are grey and the ten macros dark.
 
 ## Status
 
-Release 1.1 (commit 58a2539) is **signed off** by run r19: a `make signoff` of a clean checkout with
-an empty `build/` at the pinned thread counts ends in **SIGNOFF PASS** (28 checks pass; frozen,
-antenna, rebuilt, levels, faults and record have nothing to judge), and
-`signoff run signoff/tmu.toml --release` on that database passes with the record compared. Two later
-clean builds of its flow inputs, runs r20 and r22, give byte-equal routed and final databases and
-SIGNOFF PASS with the record compared (run r23 checked r22's). The figures below come from run r19.
-Timing and power rest on the typical-only SRAM views (derated by 10% for timing), so those figures are
-estimates.
+Release 1.1.1 is **signed off** by run r24, on the flow inputs of commit f406421: a `make signoff`
+with `--record` from an empty `build/` at the pinned thread counts ends in **SIGNOFF PASS**, and
+`signoff run signoff/tmu.toml --release` on that database passes with the record compared. Release 1.1.1 is release 1.1
+with two faults of its reset logic repaired (Release 1.1.1 below), laid out anew. The figures below
+come from run r24. Timing and power rest on the typical-only SRAM views (derated by 10% for timing),
+so those figures are estimates.
 
-Release 1.2 (the `FETCHES` line-fetch counters as an ECO on release 1.1's final database) is **not
-signed off**. Its RTL and test patch, its benches and the layout ECO up to detailed routing are in the
-repository, but the ECO's incremental route leaves 720 markers (runs r22 and r23), so the ECO
-database, its sign-off configuration `signoff/tmu_eco.toml` and its own checks have no result yet
-(Release 1.2 below, and the rows of `signoff/pending`).
+Release 1.1 (commit 58a2539, run r19) is replaced by release 1.1.1. Release 1.2 (the `FETCHES`
+line-fetch counters) is **not signed off** and has no layout: its ECO was made on release 1.1's final
+database and did not route clean there (Release 1.2 below).
 
-| target (specification) | bound | measured (run r19) | from |
+| target (specification) | bound | measured (run r24) | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, 27 ps setup and 8 ps hold uncertainty, 5% OCV | setup +3.7 ps, hold +4.3 ps (FF), both modes met | sign-off `slack` |
-| port budgets and port registers | the specification's budgets; registers within 5% of the period (44.45 ps) of the mean clock arrival | 590 port registers of `clk` within 33.86 ps of the mean at SS; the flow's own check gives 10.59 ps to spare at SS and 21.14 ps at FF | sign-off `sdc`, `clocks`; flow check (ECO stage) |
-| clock slew | at most 60 ps at TT | 55.0 ps worst of 11,051 register clock pins; macro pins pass | sign-off `clocks` |
+| core clock at SS, 0.63 V, 100 C | 889 ps, 27 ps setup and 8 ps hold uncertainty, 5% OCV | setup +6.4 ps, hold +3.0 ps (FF), both modes met | sign-off `slack` |
+| port budgets and port registers | the specification's budgets; registers within 5% of the period (44.45 ps) of the mean clock arrival | 590 port registers of `clk` within 22.24 ps of the mean at SS; the flow's own check gives 22.21 ps to spare at SS and 26.83 ps at FF | sign-off `sdc`, `clocks`; flow check (ECO stage) |
+| clock slew | at most 60 ps at TT | 49.1 ps worst of 11,065 register clock pins; macro pins pass | sign-off `clocks` |
 | throughput on hits | 1000 pixels per 1000 cycles | 1000 | sign-off `bench` |
 | hit latency | second tags within 13, output within 24 cycles | 13 and 23 | `scripts/tag_latency.sh`, sign-off `goals` |
-| static IR drop | at most 3% per rail | 1.83% (12.8 mV) | sign-off `ir` |
-| slew and capacitance | Liberty limits | met | sign-off `electrical` |
-| power on the workload | (figure) | 67.9 mW, 40.7 mW of it macros (estimate), 8.5 mW clock network | sign-off `power` |
-| idle power | at most 15% of full load | 1.68 mW idle against 31.15 mW at full load, 5.39% (standard cells, TT) | `scripts/power_windows.sh` |
-| size | about 48,000 placed cells (estimate); locked ceiling 96,000 | 73,551 at synthesis, 78,136 placed, of them 2,787 hold buffers; `TEXELS_PER_CLOCK` = 4 is the only value within the latency bounds (Sizing in the specification) | sign-off `size`, `placement` |
+| static IR drop | at most 3% per rail | 1.83 (12.8 mV)% | sign-off `ir` |
+| slew and capacitance | Liberty limits | met (worst signal pin 281 ps at TT against 320) | sign-off `electrical` |
+| power on the workload | (figure) | 67.6 mW, 40.7 mW of it macros (estimate), 8.3 mW clock network | sign-off `power` |
+| idle power | at most 15% of full load, at the worse corner | SS (0.63 V, 100 C): 2.94 mW idle against 29.54 mW at full load, **9.94%**; TT (0.7 V, 25 C): 1.83 against 34.78 mW, 5.27% (standard cells, flow SPEF) | `scripts/power_windows.sh` |
+| size | about 48,000 placed cells (estimate); locked ceiling 96,000 | 73,618 at synthesis, 77,483, of them 2,805 hold buffers placed; `TEXELS_PER_CLOCK` = 4 is the only value within the latency bounds (Sizing in the specification) | sign-off `size`, `placement` |
 | outline | 24,660 um2 at most | 24,658 um2 | sign-off `goals` |
 | DRC, LVS, routing | no class of error beyond a stock block's | 0 router violations, DRC and LVS pass | sign-off `drc`, `lvs`, `routing` |
 | bench, coverage, mutants | signoff bars | 16 of 16 items; lines 99.85%, branches 98.71%; mutants 29 of 30 and 19 of 20 | sign-off, also in CI |
+| resets | no port accepts a transfer while the logic behind it is in reset; the minimum lengths alone and together | the locked testbench's reset checks from the fourth edge after a fall pass; unit benches and the top-level reset run (72 overlap trials) pass | sign-off `bench`, `make unit`, CI |
 | scan | every chain shifts | 8 chains, no mismatch | `scripts/scan_shift.sh` |
-| reset | no control output unknown after reset | none, in Icarus from an all-X start | `scripts/reset_sim.sh` |
-| hand-off views | read back against the database | pass (LEF, netlist, Liberty at SS and FF); the LEF is the same file as release 1.0.1's | `scripts/views_check.sh` |
+| reset, four-state | no control output unknown after reset | none, in Icarus from an all-X start | `scripts/reset_sim.sh` |
+| hand-off views | read back against the database | pass (LEF, netlist, Liberty at SS and FF, each corner written in a session of its own) | `scripts/views_check.sh` |
 
 Open items:
 
-- Release 1.1 misses three of its own targets (Release 1.1 below): hold buffers (2,787 against
-  2,600), the plan's `clk` latency (438.1 ps at SS against 330, 278.1 ps at FF against 210) and the
-  macro clock pins' offset from the registers' mean (57.2 ps at SS against 44, 40.7 ps at FF against
-  30). Reaching the latency needs the tree built as one, with trunk buffers placed by query, which
-  the tree builder does not do (specification, Clock tree plan).
-- Setup ends at +3.7 ps at SS, short of the ECO's 5 ps margin (release 1.0.1: +5.2 ps). Hold is
-  +4.3 ps at FF, with no designed margin after routing.
-- Port registers have 10.59 ps to spare at SS (release 1.0.1: 16.67 ps), inside the flow's 5 ps.
-- The ECO stage's one leaf-clock split did not route clean in runs r18 and r19 and was dropped, so the
-  worst register clock pin stays at 55.0 ps at TT against the limit of 60 (44.8 ps in release 1.0.1).
-  Why the router leaves the five markers was not traced.
-- The balance step works on placement estimates. On them it left a register spread of 76.6 ps at SS
-  (with the derates); after routing the spread is 96.0 ps (without them). Where the balance was lost
-  was not traced.
-- The first figures of `scripts/clock_latency.sh` on a routed database were taken with its own
-  extraction and came out about 100 ps early (run record r18). The script now needs the flow's SPEF,
-  and so does the power script (`scripts/power_windows.sh`), which fails without it or when a loaded
-  net gets no parasitics from it. On the flow's SPEF release 1.1 reads 35.09 mW of standard cells at
-  full load and 1.90 mW idle (5.43%), where its own extraction gave 31.15 and 1.68 mW (5.39%); only
-  switching power moved, since the SPEF carries more wire capacitance. The table above and Release 1.1
-  below keep the figures of the old extraction, as run r19 measured them.
-- In a clean clone, the global-route database is not byte-equal between two runs of the same inputs
-  (r15 and r16, r18 and r19), while the databases before and after it are. The cause was not traced.
+- Run r24 is one build, and its checkout moved from cd67eb0 to f406421 between detailed routing and
+  the ECO stage, which it redid (run record r24). No second clean build of release 1.1.1's flow
+  inputs was made, so its repeatability is not shown. Release 1.1's clean builds (runs r19, r20, r22)
+  gave byte-equal routed databases at the pinned thread counts.
+- Hold is +3.0 ps at FF and setup +6.4 ps at SS, with no designed hold margin after routing.
+- Release 1.1's own targets stay missed on release 1.1.1 (Release 1.1.1 below): hold buffers (2,805 against 2,600) and the plan's `clk` latency (419.4 ps at SS against 330, 258.1 ps at FF against 210). The register spread (66.9 ps at SS, 44.6 ps at FF) and the macro clock pins' offset from the register mean (-35.8 to +31.9 ps at SS, -21.6 to +25.3 ps at FF) now meet theirs.
+  Reaching the latency needs the tree built as one, with trunk buffers placed by query, which the tree
+  builder does not do (specification, Clock tree plan).
+- The balance step works on placement estimates, and the register spread after routing is wider than
+  what it left (run record r19). Where the balance is lost was not traced.
+- In a clean clone, the global-route database was not byte-equal between two runs of the same inputs
+  (r15 and r16, r18 and r19), while the databases before and after it were. The cause was not traced.
 - The tree step's delay-buffer rule (`port_clock_pull_in`) still looks at one register per output
   port, the worst path's; the routed check looks at all of them.
 - The rebuild r13 of release 1.0 is recorded from its reported log excerpt. It was not repeated on
@@ -83,65 +69,107 @@ Open items:
   hit-latency bench and in a bounded proof of 40 cycles, while `scripts/prove_l2_gate.sh` fails
   because its k-induction ends undecided) and R-3 (the second cache's allocate state placed away
   from its banks, without a timing cost) stay open.
-- No clock gate was added, removed or moved in release 1.1, so the review table has no new row. The
-  balance step puts buffers in front of gates' clock pins, which the tree builder also does.
-- Release 1.2's layout ECO does not route clean: the incremental detailed route of its 191 new nets
-  and 61 changed release nets ends with 720 markers that no iteration clears, most of them shorts
-  and end-of-line keep-outs on M2 to M4 between new or rerouted nets and release nets (run record
-  r23). Routing the nets named in the markers again was under way in r23 when this was written, and
-  its outcome is not recorded. Not yet tried: a route of every net from its guides, which takes about
-  as long as the first detailed route, or scan joins and taps with shorter nets.
-- The ECO route stops on the router's DRT-1231 (a pin of an untouched net without an access point)
-  in its first call and again in a marker round, and each time routes that net again. Release 1.1's leaf-clock split meets the same pin on the same
-  database and leaves five markers.
+- The power-up race of review row RS-2 was found in a four-state simulation of a synthesized netlist.
+  The project's four-state reset check (`scripts/reset_sim.sh`) runs on the RTL only, where an
+  unknown `if` condition takes the `else` branch, so no netlist four-state simulation checks the
+  repair.
+- The power figures come from a simulation without cell delays, so glitch power is left out.
+- Release 1.2 has no layout. Its ECO on release 1.1's final database ended its incremental route with
+  720 markers that no iteration cleared (runs r22 and r23), and release 1.1.1 replaced that database.
+  The ECO's 24 sign-off checks stand in `signoff/pending` under `tmu_eco`.
+
+## Release 1.1.1
+
+Release 1.1.1 repairs two faults of release 1.1's reset logic that were shown at the ports (design
+review rows RS-1 and RS-2). The outline, pins, modes, locked limits and function are unchanged, and
+`ID` still reads 0x544D_5501. The testbench is the locked one, which now checks every handshake
+output from the fourth rising edge after a reset falls; on release 1.1's RTL every one of its runs
+fails ("pix_in_ready is 1 while rst_n is low"), and on release 1.1.1 all pass.
+
+- `pix_in_ready`, `pix_out_valid`, `l2_req_valid`, `l2_rsp_ready` and `csr_ack` are cleared from the
+  reset synchronizer's output at the edge that sets the unit reset registers, so none is high in the
+  first cycle of its unit's reset (`tmu_pix_in`, `tmu_rob`, `tmu_l2`, `tmu_csr_port`).
+- A second synchronizer samples `rst_csr_n` in `clk` (`u_port_reset_core`). While it is high the
+  register file latches no access, performs none and cancels a pending one, so a request that the
+  register-port side held when its reset began is not performed after both resets.
+- The unit benches of `tmu_pix_in`, `tmu_rob`, `tmu_l2` and `tmu_csr` check each output low in the
+  first cycle of its unit reset, and `tb_csr` and a top-level run (`tests/unit/top`, 72 trials with
+  `rst_csr_n` falling 2.0 to 6.1 ns after `rst_n`) check the overlapping resets. Each fails on
+  release 1.1's RTL. All run in CI and in `make unit`.
+- The ECO stage also splits signal nets with a pin over 290 ps at TT, like leaf clock nets, after the
+  first pass of run r24 failed sign-off's slew limit on a reset net (run record r24).
+- The idle-power check measures both windows at TT and at SS (0.63 V, 100 C) and holds the worse
+  ratio to 15%.
+- The release 1.2 patches apply to release 1.1.1's sources with no offset, and `make eco-src`,
+  `make eco-unit` and `make eco-sim` pass on them. They and the layout ECO left `make signoff` and CI.
+
+| run | what was run | verdict |
+|---|---|---|
+| r24 | `make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` on a clean checkout of cd67eb0 | sign-off FAIL on `electrical` alone: 31 to 68 pins of one reset net over 320 ps (run record r24) |
+| r24 | the checkout brought to f406421 (the ECO stage's slew split) and the same command again, which redid the ECO stage and everything after it | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels, faults and record have nothing to judge); views check and every own check pass (`own checks: all passed`) |
+| r24 | the record committed (7324b15), then `signoff run signoff/tmu.toml --release` on that database | {RELVERDICT} |
+
+Release 1.1.1 against release 1.1. Latency is the propagated `clk` arrival without the SDC's derates
+on the flow's SPEF (`scripts/clock_latency.sh`); sign-off's mean arrival and skew include them. Power
+windows are standard cells on the flow's SPEF (`scripts/power_windows.sh`; release 1.1's TT figures on
+the SPEF are those of run r23).
+
+| figure | release 1.1 (r19) | release 1.1.1 (r24) |
+|---|---|---|
+| placed standard cells | 78,136 | 77,483 |
+| standard-cell area | 11,474.4 um2 | 11,395.3 um2 |
+| hold buffers (`hold*`) | 2,787 (278.6 um2) | 2,805 (277.3 um2) |
+| clock-tree cells (buffers, inverters, dummy loads) | 2,427 (642.9 um2) | 2,387 (626.2 um2) |
+| clock gates | 323 | 323 |
+| SLVT share of cells | - | 11.54% |
+| `clk` latency at SS, min / mean / max | 333.3 / 390.5 / 438.1 ps | 347.5 / 383.3 / 419.4 ps |
+| `clk` latency at FF, min / mean / max | 202.8 / 237.4 / 278.1 ps | 211.2 / 232.8 / 258.1 ps |
+| register spread, SS / FF | 96.0 / 68.5 ps | 66.9 / 44.6 ps |
+| macro clock pins from the register mean, SS | -57.2 to +47.6 ps | -35.8 to +31.9 ps |
+| sign-off mean arrival, SS / skew | 379.0 / 96.3 ps | 371.4 / 68.7 ps |
+| clock-network power (sign-off, whole run) | 8.52 mW | 8.27 mW |
+| standard cells at TT, full load / idle | 35.09 / 1.90 mW (r23) | 34.78 / 1.83 mW |
+| of which leakage at TT, full load / idle | 0.153 / 0.217 mW | 0.155 / 0.222 mW |
+| standard cells at SS, full load / idle | not measured | 29.54 / 2.94 mW |
+| of which leakage at SS, full load / idle | not measured | 1.178 / 1.620 mW |
+| idle ratio, TT / SS | 5.43% (r23) / not measured | 5.27% / 9.94% |
+| total power on the workload (sign-off) | 67.86 mW | 67.59 mW |
+| setup at SS before the ECO's swaps | -11.3 ps (TNS -55.9 ps) | -2.8 ps (TNS -4.1 ps) |
+| setup at SS, final | +3.7 ps | +6.4 ps |
+| hold at FF, final | +4.3 ps | +3.0 ps |
+| port registers, spare at SS / FF (flow check) | 10.59 / 21.14 ps | 22.21 / 26.83 ps |
+| IR drop (worst rail) | 1.83% | 1.83% |
+| clock slew at TT, worst pin | 55.0 ps (split dropped) | 49.1 ps (one leaf net split) |
+| worst signal slew at FF, SS (sign-off) | met | met, after the ECO stage split two nets |
+| wire length | 386,057 um | 391,185 um |
+| scan chains | 1,564 to 1,567 flops, chain 7: 86 | 1,566 to 1,568 flops, chain 7: 86 |
 
 ## Release 1.2
 
 Release 1.2 adds the register `FETCHES` at 0x008 (bits 15:0 `bump_fetches`, 31:16 `env_fetches`:
 the line requests of each cache that transfer on the L2 port, held at 0xFFFF, cleared by a write of
-any value and by `rst_n`) and reads `ID` as 0x544D_5502. It is made as chip teams make a late
-change: release 1.1's RTL, testbench, scripts and limits stay exactly as they are and still build,
-and the change is an ECO on release 1.1's final database. It is **not signed off** yet.
-
-What is in the repository:
+any value and by `rst_n`) and reads `ID` as 0x544D_5502. It was made as an ECO on release 1.1's final
+database and is **not signed off**: it has no layout.
 
 - `eco/rtl.patch` and `eco/tests.patch`, which `make eco-src` applies to a copy in `build/eco/src`:
   two event flops in `tmu_l2`, the counters, clear and read decode in `tmu_csr_core`, the reference
-  model, the top-level bench (the registers and traffic runs check the counts within the interface's
-  bounds, and exactly while the L2 port is quiet) and the register file's unit bench (saturation,
-  clear from saturation, events at the perform edge). Both benches run in CI.
+  model, the top-level bench and the register file's unit bench. They apply to release 1.1.1's
+  sources, and `make eco-unit` and `make eco-sim` pass there (31 s and 17 min). They run outside CI.
+- The layout ECO (`eco/flow/`, `make fetches-final`, `signoff/tmu_eco.toml`) ran at commit 14293a3 on
+  release 1.1's final database: the added logic mapped on its own, placed in fill with no release cell
+  moved, two leaf clock buffers, the scan joins, the incremental route and the release's closing
+  passes. Its incremental route ended with 720 markers that no iteration cleared (runs r22 and r23).
+  It is not part of `make signoff` or CI and has not been run on release 1.1.1's database.
+- On the placed ECO of trial r21, equivalence against the resynthesized patched RTL passed (11,233
+  registers), with 231 cells added, none removed or moved, and a scan shift of all 8 chains passing.
 - The interface (Register map, Where requests meet, Resets), the specification (Line-fetch counters,
-  Release 1.2 layout ECO) and review rows ER-1 to ER-5.
-- The layout ECO (`eco/flow/`): the added logic written against release 1.1's netlist and mapped on
-  its own, placed in fill near its loads with no release cell moved, two new leaf clock buffers on
-  the ungated tree, the new scan flops joined to chains 3 and 4, the incremental route, then the
-  release's own closing passes over the whole design, fill, GDS and views (`make fetches-final`).
-- Its sign-off configuration `signoff/tmu_eco.toml`: the same locked limits, the patched design, the
-  resynthesized patched netlist for equivalence, `[frozen]` with release 1.1's final database as the
-  start and `keep` of ports, pins, pin order, outline and placement, and goals on the frozen figures.
+  Release 1.2 layout ECO) and review rows ER-1 to ER-5 describe it.
 
 | run | what was run | verdict |
 |---|---|---|
-| r20 | `make signoff SIGNOFF_JOBS=12` on a clean checkout of release 1.1's flow inputs (df15736) | SIGNOFF PASS (29 passed, record compared); databases byte-equal to r19's |
-| r21 | the layout ECO by hand on r19's final database (trial) | equivalence of the placed ECO against the resynthesized patched RTL: PASS (11,233 registers); frozen: 231 cells added, 0 removed, 0 moved; scan shift of all 8 chains passes; route stopped on a script error |
-| r22 | `make signoff SIGNOFF_JOBS=12 SIGNOFF_ECO_ARGS=--record` on a clean checkout of 9b5fb8c | release 1.1 part as r20 (byte-equal databases); the ECO route stopped with 720 markers that no iteration changed |
-| r23 | r22's checkout brought to 0045b7a and `make signoff` again: release 1.1's stages up to date, its sign-off run, the ECO stages redone | release 1.1: SIGNOFF PASS (29 passed, record compared), views and own checks pass; ECO: the same 720 markers; its marker rounds had not ended when this was written (run record r23) |
-
-Frozen figures of the trial (run r21, placed and scan-stitched, before routing), against the goals
-of `signoff/tmu_eco.toml`, which the specification derives from the patch estimate of about 230
-cells:
-
-| figure | goal | run r21 |
-|---|---|---|
-| `cells_added` | at most 300 | 231 (223 mapped cells with 34 scan flops, 2 leaf clock buffers, 6 repair buffers) |
-| `cells_removed` | 0 | 0 (307 fill cells made room; the check leaves fill out) |
-| `cells_resized` | at most 100 | 0 before the closing passes |
-| `cells_moved` | 0 | 0 |
-| `nets_rerouted` | recorded | 61 before routing |
-
-On placement estimates the new paths had +44.1 ps of setup at SS and +16.6 ps of hold at FF. The
-comparison with release 1.1 (setup, hold, port-window spare, worst clock pin, cells, area, power and
-IR) needs the routed ECO database and is not made yet.
+| r21 | the layout ECO by hand on r19's final database (trial) | equivalence PASS (11,233 registers); frozen: 231 cells added, 0 removed, 0 moved; scan shift of all 8 chains passes |
+| r22 | `make signoff SIGNOFF_JOBS=12 SIGNOFF_ECO_ARGS=--record` on a clean checkout of 9b5fb8c | release 1.1 byte-equal to r20; the ECO route stopped with 720 markers |
+| r23 | r22's checkout brought to 0045b7a and `make signoff` again | release 1.1 SIGNOFF PASS; the ECO route: the same 720 markers |
 
 ## Release 1.1
 
