@@ -1091,9 +1091,10 @@ With no quad in flight and the clocks running, every root gate is closed. The id
 clock tree up to the root gates, the flops on the ungated branch that have no enable of their own
 (reset, gate-enable and synchronizer flops, the per-byte skid selects and the local copies of the bump
 format), and leakage. Against a full load in which some 11,000 flops are clocked every cycle, the
-switching part is a few percent. Leakage at 100 C is the open term and decides whether the ratio stays
-under the specification's 15%. The ratio is measured by the project's idle-power script
-from the workload's activity, and until that run it is an estimate.
+switching part is a few percent. Leakage is what decides the ratio, and at 100 C it is about seven
+times that at 25 C. The project's idle-power script therefore measures both windows at TT and at SS
+(0.63 V, 100 C) and holds the worse ratio to the specification's 15%. In run r24 the ratio is 5.27%
+at TT and 9.94% at SS, where leakage is 1.62 of the 2.94 mW idle.
 
 
 Scan
@@ -1977,9 +1978,9 @@ figures as ``FIGURE`` lines and fails on a miss, a missing tool or file, or a ru
      - Runs ``+test=workload`` on the netlist with cell models made from the kit's Liberty functions,
        dumps the full-load window (``load_start_ns`` to ``load_end_ns``) and the idle window
        (``idle_start_ns`` to ``idle_end_ns``) each in a run of its own, and reports standard-cell power
-       for each at the typical corner with the functional constraints and the database's parasitics.
-       Macro power is printed and left out of the ratio.
-     - idle at most 15% of load
+       for each at TT and at SS, one session a corner, with the functional constraints and the flow's
+       SPEF. Macro power is printed and left out of the ratio.
+     - idle at most 15% of load at the worse corner
 
 The simulations have no delays, so glitch power is not counted. The scan check shows connectivity
 only, and shift timing is left to the shift mode of sign-off timing.
