@@ -61,7 +61,7 @@ the first pass (28 for setup, setup -2.8 ps to +6.4 ps). Sign-off::
     own checks: all passed
 
 The worst signal pin is now 281 ps at TT (320 allowed). The record was committed as 7324b15 and
-``signoff run signoff/tmu.toml --release`` was run on the same database: {RELEASE}.
+``signoff run signoff/tmu.toml --release`` was run on the same database: SIGNOFF PASS with the release bars (29 passed, record 22 of 22 items).
 
 The own checks give 13 cycles to the second tags, 8 chains shifting with no mismatch (1,566 to 1,568
 flops on ``clk``, 86 on ``clk_csr``), no unknown control output after reset, an SLVT share of 11.54%,

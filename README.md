@@ -107,7 +107,7 @@ fails ("pix_in_ready is 1 while rst_n is low"), and on release 1.1.1 all pass.
 |---|---|---|
 | r24 | `make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` on a clean checkout of cd67eb0 | sign-off FAIL on `electrical` alone: 31 to 68 pins of one reset net over 320 ps (run record r24) |
 | r24 | the checkout brought to f406421 (the ECO stage's slew split) and the same command again, which redid the ECO stage and everything after it | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels, faults and record have nothing to judge); views check and every own check pass (`own checks: all passed`) |
-| r24 | the record committed (7324b15), then `signoff run signoff/tmu.toml --release` on that database | {RELVERDICT} |
+| r24 | the record committed (7324b15), then `signoff run signoff/tmu.toml --release` on that database | SIGNOFF PASS with the release bars (29 passed, record 22 of 22 items) |
 
 Release 1.1.1 against release 1.1. Latency is the propagated `clk` arrival without the SDC's derates
 on the flow's SPEF (`scripts/clock_latency.sh`); sign-off's mean arrival and skew include them. Power
