@@ -16,12 +16,15 @@ other cells are grey and the ten macros dark.
 
 ## Status
 
-Release 1.1.1 is **signed off** by run r24, on the flow inputs of commit f406421: a `make signoff`
-with `--record` from an empty `build/` at the pinned thread counts ends in **SIGNOFF PASS**, and
-`signoff run signoff/tmu.toml --release` on that database passes with the record compared. Release 1.1.1 is release 1.1
-with two faults of its reset logic repaired (Release 1.1.1 below), laid out anew. The figures below
-come from run r24. Timing and power rest on the typical-only SRAM views (derated by 10% for timing),
-so those figures are estimates.
+Release 1.1.1 is commit 7324b15 and is **signed off** by run r24. Run r24 was a `make signoff` with
+`--record` from an empty `build/` at the pinned thread counts on commit cd67eb0, whose first sign-off
+failed on slew alone; its checkout was then brought to f406421, which changes only the ECO stage, and
+`make signoff` redid that stage and everything after it and ended in **SIGNOFF PASS**, with the views
+and every own check passing. `signoff run signoff/tmu.toml --release` on that database passes with the
+record compared. Commits after 7324b15 change documents and run records only. Release 1.1.1 is
+release 1.1 with two faults of its reset logic repaired (Release 1.1.1 below), laid out anew. The
+figures below come from run r24. Timing and power rest on the typical-only SRAM views (derated by
+10% for timing), so those figures are estimates.
 
 Release 1.1 (commit 58a2539, run r19) is replaced by release 1.1.1. Release 1.2 (the `FETCHES`
 line-fetch counters) is **not signed off** and has no layout: its ECO was made on release 1.1's final
